@@ -1,0 +1,439 @@
+Trumpeter-DCR specification
+===========================
+
+Trumpeter-DCR is the stretch-processing dechirp receiver of one radar receive
+channel. It takes four 12-bit ADC samples in every cycle of the 1.125 GHz
+sample clock, mixes them with a locally generated chirp, filters and decimates
+the product by 64, and hands one complex 16-bit sample to the range FFT every
+16 cycles (70.3 MS/s). It is built in ASAP7 as one flat hard block, ``dcr``,
+with about 48,000 cells and 18 SRAM macros. Ports, registers and the outcome
+of colliding requests are given in the Trumpeter-DCR interface document.
+
+Datapath
+--------
+
+Every unit works on four lanes per cycle. Lane j carries sample j of a word.
+The pipeline runs whenever ``CTRL.RUN`` is set and is never stalled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 42 20
+
+   * - Unit
+     - Module
+     - Function
+     - Cycles
+   * - Input capture
+     - ``dcr_adc_capture``
+     - registers ``adc_data`` and ``adc_trig`` next to the west pins
+     - 1
+   * - Chirp generator
+     - ``dcr_chirp``
+     - 48-bit phase and frequency recursions, four lane phases
+     - 2
+   * - LO lookup
+     - ``dcr_lo`` (x4)
+     - quadrant fold, table read, fine-phase correction
+     - 6
+   * - Mixer
+     - ``dcr_mixer`` (x4)
+     - sample times complex LO, rounded to 16-bit I and Q
+     - 3
+   * - Delay line
+     - ``dcr_delay_line``
+     - frame-slot writes and reads over the delay banks, slot multiplexer
+     - see below
+   * - Filter
+     - ``dcr_fir_mac``
+     - symmetric pre-add, 16 multipliers of 17 x 16 bits, adder trees,
+       40-bit accumulators
+     - see below
+   * - Output
+     - ``dcr_output``
+     - shift, round, saturate, valid and marker
+     - see below
+   * - Register port
+     - ``dcr_ahb_slave``, ``dcr_request_channel``, ``dcr_registers``,
+       ``dcr_table_access``
+     - AHB-Lite slave, clock-domain crossing, registers, table and
+       coefficient access
+     -
+
+The mixer output of a word leaves the front end (capture, chirp, LO and mixer)
+12 cycles after the word is sampled at the pins, within the 14 that the
+requirements allow. The sample data runs through a delay that matches the
+chirp and LO pipeline. The output of frame m appears 40 cycles after the last
+word of the frame is sampled (the interface document gives the exact edge).
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``TAPS_PER_BRANCH`` (T) is a localparam in ``dcr_pkg``. It sets the filter
+length and the number of delay and coefficient banks. Throughput does not
+depend on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Formula
+     - T = 3
+     - T = 4
+     - T = 5
+   * - Taps N
+     - 64 T
+     - 192
+     - 256
+     - 320
+   * - Coefficients
+     - N / 2
+     - 96
+     - 128
+     - 160
+   * - Frame slots
+     - T + 2
+     - 5
+     - 6
+     - 7
+   * - Delay banks
+     - 2 (T + 2)
+     - 10
+     - 12
+     - 14
+   * - Coefficient banks
+     - ceil(T / 2)
+     - 2
+     - 2
+     - 3
+   * - First valid output
+     - T - 1
+     - 2
+     - 3
+     - 4
+
+The planned value is 4. The value is set from the first synthesis to come
+nearest 48,000 cells (see Size and floorplan).
+
+Chirp generator
+~~~~~~~~~~~~~~~
+
+The state holds the phase P and frequency F of sample 0 of the current word
+and the rate R. All three are 48 bits wide and wrap modulo 2^48. The start
+values P0, F0 and R0 come from the registers.
+
+In each cycle that carries a valid word, the operands are
+
+* (A, B, C) = (P0, F0, R0) if the word carries a trigger,
+* (A, B, C) = (P, F, R) otherwise.
+
+The phase of lane j is A + jB + j(j-1)/2 C, so the lanes get A, A+B, A+2B+C
+and A+3B+3C. The state then advances to P = A + 4B + 6C, F = B + 4C and
+R = C. No restart value is precomputed or stored. Each recursion closes in
+one cycle through its operand multiplexer. While ``CTRL.RUN`` is clear, P, F
+and R are zero, so after ``CTRL.RUN`` rises and before the first trigger every
+lane phase is zero.
+
+LO lookup
+~~~~~~~~~
+
+Each lane has its own 256 x 32 table. Entry k holds the cosine (bits 31:16) and
+sine (bits 15:0) of the angle (k + 1/2) x 2 pi / 1024 as 16-bit two's
+complement values. Software loads the tables. The reference tables hold
+floor(32767 x cos + 1/2) and floor(32767 x sin + 1/2).
+
+For a lane phase phi, let q = phi[47:46], i = phi[45:38] and f = phi[37:30].
+Bits 29:0 are not used. The lookup computes, in two's complement:
+
+#. Fold. For odd q the index is inverted, k = 255 - i, else k = i.
+#. Fine offset. dn = f - 128 (range -128 to 127), negated for odd q. The
+   offset from the step centre is d = dn x 2 pi / 2^18 radians, represented as
+   dq = 101 dn, so that d = dq / 2^22 to within 0.5%.
+#. Table read. tc and ts are the cosine and sine halves of entry k.
+#. Correction. cc = tc - ((dq ts + 2^21) >> 22) and
+   cs = ts + ((dq tc + 2^21) >> 22), where >> is an arithmetic shift. cc and
+   cs are 17 bits wide.
+#. Quadrant. The LO is (c, s) = (cc, cs) for q = 0, (-cc, cs) for q = 1,
+   (-cc, -cs) for q = 2 and (cc, -cs) for q = 3, 17 bits wide.
+
+With the reference tables, c and s lie within 3 LSB of 32767 cos(2 pi phi /
+2^48) and 32767 sin(2 pi phi / 2^48) at every phase, in every quadrant. The
+reference model's tests hold it to that bound.
+
+Mixer
+~~~~~
+
+A sample x (12 bits) is mixed with the conjugate of its lane's LO:
+
+* I = sat16((x c + 2^10) >> 11)
+* Q = sat16((-(x s) + 2^10) >> 11)
+
+where sat16 limits to -32768 to 32767. Mixer saturation occurs only for a
+full-scale negative sample on an LO over unity, and is not reported.
+
+Delay line and filter
+~~~~~~~~~~~~~~~~~~~~~
+
+The mixer output sample x[n] is complex, numbered from sample 0 of word 0.
+The filter has N = 64 T symmetric taps with coefficients h[0] to h[N/2-1]
+(16-bit two's complement). Output m is
+
+    y[m] = sum over n < N/2 of h[n] (x[64m+63-n] + x[64m+64-N+n])
+
+so its window is exactly frames m-T+1 to m. The two samples of a pair are
+added first (17 bits per component), each sum is multiplied by its
+coefficient (33 bits), and the products are accumulated in 40 bits, wrapping
+modulo 2^40. I and Q are filtered alike.
+
+A delay-bank word holds two complex samples: word k of a frame holds samples
+2k and 2k+1, with I in bits 15:0 and Q in bits 31:16 of the first and I in
+bits 47:32 and Q in bits 63:48 of the second. Frame f is written to slot
+f mod (T+2). Each slot has an even-word bank and an odd-word bank, so in cycle
+c of a frame the even bank of its slot takes word 2c and the odd bank word
+2c+1.
+
+Output m is computed during the 16 cycles in which frame m+1 is written. In
+cycle c of those 16, pair p (p = 0 to floor(T/2) - 1) reads words 31-2c and
+30-2c of frame m-p and words 2c and 2c+1 of frame m-T+1+p. The pair covers
+n = 64p + 4c to 64p + 4c + 3. With an odd T the middle frame m-(T-1)/2 pairs
+with itself and reads words c and 31-c, which covers n = 64(T-1)/2 + 2c and
+that plus 1. Each bank of a live slot therefore makes exactly one access per
+cycle, and one slot rests. Twelve banks are needed for access rate, not
+depth, since a bank holds only 16 live words. The pairing of slots changes
+every frame, so the read buses pass a slot multiplexer before the pre-adders.
+
+Coefficient bank p holds word c = h[64p + 4c + l] in bits 16l+15 to 16l for
+l = 0 to 3. For an odd T the last bank holds the middle coefficients, word c
+holding h[64(T-1)/2 + 2c + l] in lane l = 0, 1 and zero in lanes 2 and 3.
+
+Output
+~~~~~~
+
+For s = ``OUT_SHIFT``, the accumulator value a (signed, 40 bits) becomes
+sat16(a) when s = 0 and sat16(floor((a + 2^(s-1)) / 2^s)) otherwise, for I and
+Q alike. A saturation of either component on a valid output sets
+``STATUS.SAT``. The first valid output is m = T - 1, so no output reads a slot
+that was not written since ``CTRL.RUN`` rose.
+
+Stop and restart
+~~~~~~~~~~~~~~~~
+
+When ``CTRL.RUN`` falls, every unit clears its valid flags, triggers,
+counters, pending marker and chirp state on the next edge and discards the
+outputs in flight. ``out_valid`` and ``out_marker`` are low from then on. Each
+idle gate closes one cycle after ``CTRL.RUN`` falls, so the clearing edge always
+reaches its flops. Accumulators and sample registers carry no control meaning
+and are not cleared. A later start therefore behaves exactly as the first
+start after a reset, at every phase of the frame in which the stop came.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Count (T = 4)
+     - Macro
+     - Size (um)
+     - Access per cycle
+   * - LO tables, one per lane
+     - 4
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - one read
+   * - Delay banks
+     - 12
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - one read or one write
+   * - Coefficient banks
+     - 2
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - one read
+
+Both macros are single-port with one cycle of read latency. Their views are
+typical-only: 218 ps clock-to-output, taken with a 10% derate, so every timing
+figure that includes them is an estimate. They have no write mask and all pins
+on the west edge on M4. Each sits in a wrapper (``dcr_sram_128x64``,
+``dcr_sram_256x32``) with its read register, clocked by the ungated sample
+clock. Read data therefore arrives two edges after the cycle that presents the
+address. Only 16 of the 128 words of a delay or coefficient bank are used.
+
+Each macro belongs to the datapath while ``CTRL.RUN`` is set and to the
+register port while it is clear. The choice is made in the sample domain. The
+macros, their input multiplexers and read registers are clocked outside the
+idle gates, because the register port uses them while the datapath is idle.
+
+Register port and clock crossings
+---------------------------------
+
+The AHB-Lite slave (``dcr_ahb_slave``) decodes each transfer. Fabric-domain
+registers answer at once. Every other access passes one request channel
+(``dcr_request_channel``) with a four-phase handshake. The fabric side loads the
+address, write data and direction into holding registers, raises the request
+and extends the data phase. The sample side performs the access
+(``dcr_registers``, ``dcr_table_access``), loads the read data and the error
+flag into its response registers and raises the acknowledge. The fabric side
+returns the response and drops the request, and the sample side then drops
+the acknowledge. A new request is raised only while the synchronized
+acknowledge is low.
+
+A table or coefficient access is one SRAM access. A 16-bit coefficient write
+is a read-modify-write inside the sample domain. The request and the
+acknowledge each pass a two-flop synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - request, fabric to sample
+     - synchronizer
+   * - acknowledge, sample to fabric
+     - synchronizer
+   * - request fields and response fields
+     - qualified by the synchronized request or acknowledge
+   * - ``rst_sample_n`` into the sample domain
+     - reset, one synchronizer, bypassed in ``test_mode``
+   * - ``rst_sample_n`` pin into the fabric domain
+     - synchronizer, the pin listed as asynchronous
+   * - ``STATUS.RUNNING`` and ``STATUS.SAT``
+     - synchronizer, level signals
+
+The holding and response registers have no reset, and they load only while
+their own domain is out of reset and the handshake is idle. They therefore
+hold their value until the other side has finished with it, whichever reset
+comes. Their clock gates do not open for reset, which is the one exception to
+the rule below, and is safe because these registers have no reset to apply.
+
+Resets and clock gating
+-----------------------
+
+``rst_sample_n`` is released through a two-flop synchronizer in the sample
+domain, bypassed in ``test_mode``. ``rst_fabric_n`` is the AHB HRESETn, released
+synchronously by the system, and is used directly as the fabric domain's
+synchronous reset. All flops use synchronous resets, because no ASAP7 scan flop
+has an asynchronous reset, and each domain's clock must run throughout its
+reset. Datapath registers that carry no control meaning have no reset.
+
+Clock gates are ICG cells behind ``dcr_clock_gate``, with their test enable tied
+to ``scan_en``. Synthesis places one at every enabled register group, and each
+datapath unit has an idle gate that closes while ``CTRL.RUN`` is clear. Every
+clock gate's enable includes its domain's reset, so that a synchronous reset
+reaches the flops behind a closed gate. The minimum lengths of the resets are
+given in the interface document.
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) the period is 888.9 ps, the setup
+uncertainty 25 ps and every cell and net is derated by 5% early and late. The
+typical-only SRAM views are derated by 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Register to register
+     - 888.9 - 25 = 864 ps, less the 5% derate, about 820 ps of cell and wire
+       delay
+   * - ADC pin to capture flop
+     - 888.9 - 580 - 25 = 284 ps, so the capture flops sit within a few um of
+       the west pins
+   * - Output flop to pin
+     - 888.9 - 355 - 25 = 509 ps
+   * - SRAM read
+     - 218 x 1.1 = 240 ps clock-to-output plus wire, captured by the read
+       register beside the macro
+   * - AHB-Lite input and output
+     - 2000 - 900 - 25 = 1075 ps
+   * - Port register skew
+     - within 44 ps (5% of the period) of the mean clock arrival
+
+Multipliers are pipelined in two stages, and the 48-bit recursions are the
+only wide adds that close in one cycle. ``rst_fabric_n`` is timed as an AHB
+input. LVT cells are used freely and SLVT cells on at most 32% of cells.
+
+Size and floorplan
+------------------
+
+The first estimate at T = 4 is about 46,500 cells, of which about 6,700 are
+flops, and 6,500 um2 of standard cells after scan. Hold buffers at the macros
+and on scan paths add about 7,800 cells (570 um2). The macros take 6,460 um2
+(fourteen of 361.2 um2 and four of 351.1 um2). At the starting utilization of
+52%, cells and macros need a core of about (6,500 + 570 + 6,460) / 0.52 =
+26,000 um2, for example 204 x 128 um at 1.6:1. The outline is recomputed from
+the first synthesis and fixed at RTL freeze.
+
+Macros are placed only at R0, R180, MX or MY. ASAP7 is a FinFET process with
+one fin and gate direction, so a real SRAM turned by 90 degrees cannot be
+made, although an abstract would place and route. The fourteen 128 x 64
+macros therefore stand in two rows of seven along the north and south edges of
+the eastern part, each row as facing pairs (MY beside R0, or MX and R180 in the
+south row) with a channel of at least 14 um between the pin edges, since
+narrower rows get no taps. A row is 7 x 16.72 + 3 x 14 = 159 um long and 21.6
+um deep. The seventh macro of a row faces the open core at the row's end. The
+coefficient banks stand at the centre of each row.
+
+The floorplan follows the data from west to east. The capture flops line the
+west edge, the chirp generator sits behind them with lower placement density
+(room for the ECO), and the four LO tables stand as facing pairs in the
+north-west and south-west corners with their pins toward the LO arithmetic
+between them. The mixer follows, and its write bus runs east to the banks. The
+slot multiplexer, pre-adders, multipliers, adder trees and accumulators fill
+the band between the rows, and the output registers line the east edge. The
+register port sits near the north edge west of the bank row, where the AHB-Lite
+pins are, and the test pins are on the south edge. Each macro input pin keeps
+room for about five hold buffers. Macros are flush with the core edge.
+
+Clock and power
+---------------
+
+``clk_sample`` enters at the middle of the west edge. Its tree balances the
+west capture flops, the east output flops and the macro clock pins. The SRAM
+clock pins hang on the register tree rather than on a separate macro tree, and
+the trunk runs on M5 and M6 under a double-width, double-spacing rule.
+``clk_fabric`` enters on the north edge and has a small tree of its own.
+
+The grid has M1 and M2 rails, M5 and M6 straps across the core and over the
+macros (whose supply pins are M4 stripes), and M7 straps. M8 and M9 carry the
+chip's mesh over the block, and the block's supply pins are on M9. Signals use
+M1 to M7 only. Static IR drop is judged at the slow corner from the workload's
+activity, with each SRAM at 1.5 mW (an estimate), fed from bumps on a 50 um
+pitch for each rail, VDD and VSS offset by half a pitch, each a 16 um pad on
+the M9 straps beneath it.
+
+Test
+----
+
+Full scan uses ASAP7 scan flops, which have only an inverted output, so the
+chains invert. There are 16 chains, stitched by location: 15 over the
+``clk_sample`` flops and one over the ``clk_fabric`` flops. No chain crosses a
+clock domain or ends on the first stage of a synchronizer. In ``test_mode`` the
+sample reset synchronizer is bypassed.
+
+ECO provision
+-------------
+
+The planned ECO adds ``CTRL.TRIANGLE``. With it set, every second trigger
+keeps the live frequency as operand B instead of F0, and negates the rate
+until the next trigger, while the phase still reloads from P0. With it clear
+nothing changes.
+
+The negation must be exact on every word, not only on the trigger's word. On
+the trigger's word the ECO selects B = F and C = ~R0 (the one's complement).
+The missing +1 of each use of C then enters the adders as a constant
+correction: +1 in lane 2, +3 in lane 3, +6 in the phase recursion and +4 in
+the frequency recursion. The rate register loads ~R0 + 1 = -R0, so on the
+following words C = R is already the true negation and no correction is
+needed. A held toggle flop, which flips on each trigger while ``TRIANGLE`` is
+set, selects every second trigger, and ``TRIANGLE`` itself is the second new
+flop. The corrections enter the lane and recursion adders, which are the
+tightest single-cycle paths, so the ECO's trial synthesis is repeated on the
+final recursion with placed slow-corner timing, and its added and changed
+instances are counted against the limit of 400.
+
+The base layout keeps lower placement density around the chirp generator and
+no spare gates.
