@@ -167,8 +167,11 @@ A sample x (12 bits) is mixed with the conjugate of its lane's LO:
 * I = sat16((x c + 2^10) >> 11)
 * Q = sat16((-(x s) + 2^10) >> 11)
 
-where sat16 limits to -32768 to 32767. Mixer saturation occurs only for a
-full-scale negative sample on an LO over unity, and is not reported.
+where sat16 limits to -32768 to 32767. The corrected LO stays within 32767
+with the reference tables, so the mixer saturates only when a loaded table
+drives it beyond unity (up to 32869). Mixer saturation is not reported. The
+rounding of Q is that of the negated product, so Q is not always the exact
+negation of the rounded product x s.
 
 Delay line and filter
 ~~~~~~~~~~~~~~~~~~~~~
@@ -182,7 +185,8 @@ The filter has N = 64 T symmetric taps with coefficients h[0] to h[N/2-1]
 so its window is exactly frames m-T+1 to m. The two samples of a pair are
 added first (17 bits per component), each sum is multiplied by its
 coefficient (33 bits), and the products are accumulated in 40 bits, wrapping
-modulo 2^40. I and Q are filtered alike.
+modulo 2^40. With 16-bit coefficients the sum stays below 160 x 2^31 < 2^39,
+so the wrap never acts. I and Q are filtered alike.
 
 A delay-bank word holds two complex samples: word k of a frame holds samples
 2k and 2k+1, with I in bits 15:0 and Q in bits 31:16 of the first and I in
