@@ -142,6 +142,6 @@ specification. The last column names the test or run that covers the finding.
        for a stopped ``clk_sample``, so a reset with the clock stopped reset
        nothing and ``CTRL.RUN`` survived.
      - medium
-     - ``rst_sample_n`` is asserted when ``clk_sample`` stops and held until
-       the clock has run 16 cycles after it restarts.
+     - ``rst_sample_n`` is asserted at least 4 cycles before ``clk_sample``
+       stops and held until the clock has run 16 cycles after it restarts.
      - Bench run ``resets`` (clock stop, reset, restart).

@@ -307,9 +307,11 @@ Requests that meet
    * - ``clk_sample`` stopped, ``rst_sample_n`` asserted
      - Every access that needs the sample domain gets ERROR within 3
        ``clk_fabric`` cycles. ``STATUS`` and ``INFO`` answer normally.
-   * - ``clk_sample`` stopped without ``rst_sample_n``
+   * - ``clk_sample`` stopped without ``rst_sample_n``, or stopped within 4
+       cycles of its assertion
      - Not allowed. A sample-domain access would wait for ever, since AHB-Lite
-       has no time-out.
+       has no time-out, or a refused access could be served when the clock
+       restarts.
 
 Resets
 ------
@@ -344,11 +346,18 @@ read-modify-write) and the return of the acknowledge through two synchronizer
 stages.
 
 All flops use synchronous resets, so a reset acts only while its clock runs.
-When ``clk_sample`` stops, ``rst_sample_n`` must be asserted, and it must stay
-asserted until ``clk_sample`` has run for at least 16 cycles after it
-restarts. ``out_valid``, ``out_marker``, ``hreadyout`` and ``hresp`` hold their
-reset values (0, 0, 1, 0) throughout a reset of their domain and until the
-first transfer after it.
+Before ``clk_sample`` stops, ``rst_sample_n`` must be asserted for at least 4
+running ``clk_sample`` cycles, so that the reset has passed its synchronizer.
+It must then stay asserted until ``clk_sample`` has run for at least 16 cycles
+after it restarts. Without the first rule, a request that the fabric side has
+already answered with ERROR could be served on the first edge after the clock
+restarts.
+
+``rst_sample_n`` reaches the sample domain through its two-flop synchronizer,
+so ``out_valid`` and ``out_marker`` are low from the third ``clk_sample`` edge
+after ``rst_sample_n`` falls, and stay low until the first output of a new
+run. ``hreadyout`` and ``hresp`` are 1 and 0 from the first ``clk_fabric`` edge
+with ``rst_fabric_n`` low until the first transfer after the reset.
 
 Test
 ----

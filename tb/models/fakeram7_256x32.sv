@@ -1,0 +1,30 @@
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [31:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [31:0] mem [256];
+
+  // random contents, so a read of a word never written shows
+  initial begin
+    for (int k = 0; k < 256; k++) begin
+      mem[k] = $urandom;
+    end
+    rd_out = $urandom;
+  end
+
+  // read returns the old word on a write
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
