@@ -649,6 +649,17 @@ module dcr_tb;
     response = response_queue[0];
   endtask
 
+  function automatic string outcome_name(input response_t response);
+    if (response.killed) begin
+      return "lost in a bus reset";
+    end
+    return response.error ? "ERROR" : "OKAY";
+  endfunction
+
+  function automatic string direction_name(input logic write);
+    return write ? string'("write") : string'("read");
+  endfunction
+
   function automatic logic fabric_register(input logic [11:0] address);
     return address == ADDRESS_STATUS || address == ADDRESS_INFO;
   endfunction
@@ -657,7 +668,7 @@ module dcr_tb;
     response_t response;
     access(1'b1, address, wdata, response);
     if (response.killed || response.error) begin
-      fail($sformatf("write of %h to %h answered %s", wdata, address, response.killed ? "by a bus reset" : "ERROR"));
+      fail($sformatf("write of %h to %h answered %s", wdata, address, outcome_name(response)));
     end else if (fabric_register(address) && response.cycles != 1) begin
       fail($sformatf("write to %h took %0d cycles, not zero wait states", address, response.cycles));
     end
@@ -668,7 +679,7 @@ module dcr_tb;
     access(1'b0, address, 32'h0, response);
     rdata = response.rdata;
     if (response.killed || response.error) begin
-      fail($sformatf("read of %h answered %s", address, response.killed ? "by a bus reset" : "ERROR"));
+      fail($sformatf("read of %h answered %s", address, outcome_name(response)));
     end else if (fabric_register(address) && response.cycles != 1) begin
       fail($sformatf("read of %h took %0d cycles, not zero wait states", address, response.cycles));
     end
@@ -682,6 +693,7 @@ module dcr_tb;
     end
   endtask
 
+  // what names the case; size, alignment and address errors are decided at once and take exactly two cycles
   task automatic expect_error(input logic write, input logic [11:0] address, input logic [2:0] size, input logic [31:0] wdata,
                               input string what);
     request_t request;
@@ -690,7 +702,10 @@ module dcr_tb;
     request_queue = {request};
     ahb_run(1'b0);
     if (response_queue[0].killed || !response_queue[0].error) begin
-      fail($sformatf("%s: %s of %h size %0d answered OKAY", what, write ? "write" : "read", address, size));
+      fail($sformatf("%s: %s of %h size %0d answered %s", what, direction_name(write), address, size,
+                     outcome_name(response_queue[0])));
+    end else if ((what == "size" || what == "unaligned" || what == "unmapped") && response_queue[0].cycles != 2) begin
+      fail($sformatf("%s: ERROR response to %h took %0d cycles", what, address, response_queue[0].cycles));
     end
   endtask
 
@@ -2050,8 +2065,8 @@ module dcr_tb;
         request_queue = {make_request(write == 1, addresses[index], addresses[index] == ADDRESS_CTRL ? 32'h1 : random_word())};
         ahb_run(1'b0);
         if (!response_queue[0].error || response_queue[0].cycles > 3) begin
-          fail($sformatf("%s: %s of %h answered %s after %0d cycles, expected ERROR within 3", what, write ? "write" : "read",
-                         addresses[index], response_queue[0].error ? "ERROR" : "OKAY", response_queue[0].cycles));
+          fail($sformatf("%s: %s of %h answered %s after %0d cycles, expected ERROR within 3", what, direction_name(write == 1),
+                         addresses[index], outcome_name(response_queue[0]), response_queue[0].cycles));
         end
       end
     end
