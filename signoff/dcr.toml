@@ -103,6 +103,12 @@ scheme = "synchroniser"
 from = ["registers.run_reg", "registers.sat_reg"]
 reason = "STATUS.RUNNING and STATUS.SAT are level signals, each read on its own"
 
+# power over the stream of the workload run only
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # netlist structure
 [[allow]]
 what = "unread_input"

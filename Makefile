@@ -1,0 +1,104 @@
+DESIGN := dcr
+THREADS ?= 8
+SDC ?= constraints/flow.sdc
+BUILD := build/$(DESIGN)
+LOGS := $(BUILD)/logs
+CHECK_DB ?= $(BUILD)/5_global_place.odb
+
+export THREADS SDC RTL_FILES
+export TMPDIR ?= /tmp
+export QT_QPA_PLATFORM := offscreen
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.PHONY: all synth scan floorplan pdn global_place detail_place place check_floorplan core_size times clean FORCE
+
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES := rtl/dcr_pkg.sv $(filter-out rtl/dcr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+# the constraints may source their neighbours
+SDC_FILES := $(SDC) $(filter-out $(SDC),$(wildcard $(dir $(SDC))*.tcl))
+
+YOSYS := yosys -c
+OPENROAD := openroad -no_init -no_splash -exit
+
+# stage inputs: files, settings sections and values; a stage reruns when the content of one of them changes
+INPUTS_1_synth := flow/synth.tcl flow/liberty.tcl flow/clock_gate_map.v $(RTL_FILES)
+INPUTS_2_scan := flow/scan.tcl flow/scan_chains.tcl flow/liberty.tcl flow/common.tcl $(BUILD)/1_synth.v
+INPUTS_3_floorplan := flow/floorplan.tcl flow/liberty.tcl flow/common.tcl $(BUILD)/2_scan.odb
+INPUTS_4_pdn := flow/pdn.tcl flow/liberty.tcl flow/common.tcl $(BUILD)/3_floorplan.odb
+INPUTS_5_global_place := flow/global_place.tcl flow/scan_chains.tcl flow/liberty.tcl flow/common.tcl $(SDC_FILES) $(BUILD)/4_pdn.odb
+INPUTS_6_detail_place := flow/detail_place.tcl flow/shrink_image.py flow/liberty.tcl flow/common.tcl $(SDC_FILES) $(BUILD)/5_global_place.odb
+
+SETTINGS_1_synth := paths,libraries,synthesis
+SETTINGS_2_scan := paths,libraries,scan
+SETTINGS_3_floorplan := paths,libraries,floorplan,placement
+SETTINGS_4_pdn := paths,libraries,power_grid
+SETTINGS_5_global_place := paths,libraries,timing,scan,placement
+SETTINGS_6_detail_place := paths,libraries,timing,placement
+
+VALUES_2_scan := threads=$(THREADS)
+VALUES_3_floorplan := threads=$(THREADS)
+VALUES_4_pdn := threads=$(THREADS)
+VALUES_5_global_place := threads=$(THREADS)
+VALUES_6_detail_place := threads=$(THREADS)
+
+all: detail_place
+
+synth: $(BUILD)/1_synth.v
+scan: $(BUILD)/2_scan.odb
+floorplan: $(BUILD)/3_floorplan.odb
+pdn: $(BUILD)/4_pdn.odb
+global_place: $(BUILD)/5_global_place.odb
+detail_place place: $(BUILD)/6_detail_place.odb
+
+$(BUILD)/%.hash: $$(INPUTS_$$*) FORCE
+	@python3 flow/stamp.py $@ $(INPUTS_$*) flow/settings.tcl:$(SETTINGS_$*) $(VALUES_$*)
+
+define run_stage
+	@mkdir -p $(LOGS)
+	@echo "$(1): running, log in $(LOGS)/$(1).log"
+	@/usr/bin/time -f '%e s, %M kB peak' -o $(LOGS)/$(1).time $(2) > $(LOGS)/$(1).log 2>&1 \
+	  || { tail -n 25 $(LOGS)/$(1).log; echo "$(1): failed"; exit 1; }
+	@echo "$(1): done, $$(cat $(LOGS)/$(1).time)"
+endef
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
+	$(call run_stage,1_synth,$(YOSYS) flow/synth.tcl)
+
+$(BUILD)/2_scan.odb: $(BUILD)/2_scan.hash
+	$(call run_stage,2_scan,$(OPENROAD) flow/scan.tcl)
+
+$(BUILD)/3_floorplan.odb: $(BUILD)/3_floorplan.hash
+	$(call run_stage,3_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/4_pdn.odb: $(BUILD)/4_pdn.hash
+	$(call run_stage,4_pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD)/5_global_place.odb: $(BUILD)/5_global_place.hash
+	$(call run_stage,5_global_place,$(OPENROAD) flow/global_place.tcl)
+
+$(BUILD)/6_detail_place.odb: $(BUILD)/6_detail_place.hash
+	$(call run_stage,6_detail_place,$(OPENROAD) flow/detail_place.tcl)
+
+# floorplan and scan targets held against a placed database, as it stands
+check_floorplan:
+	@test -f $(CHECK_DB) || { echo "no database $(CHECK_DB)"; exit 1; }
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/check_floorplan.tcl
+
+# core outline for the synthesized cell area at the target utilization
+core_size: $(BUILD)/1_synth.v
+	python3 flow/core_size.py
+
+times:
+	@for stage in $(LOGS)/*.time; do echo "$$(basename $$stage .time): $$(cat $$stage)"; done
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,109 @@
+# paths
+set design dcr
+set build_dir build/$design
+set report_dir $build_dir/reports
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# libraries
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram7_128x64.lef \
+  $platform_dir/lef/fakeram7_256x32.lef]
+set macro_libs [list \
+  $lib_dir/fakeram7_128x64.lib \
+  $lib_dir/fakeram7_256x32.lib]
+set cell_lib_groups {
+  AO 211120 gz
+  INVBUF 220122 gz
+  OA 211120 gz
+  SIMPLE 211120 gz
+  SEQ 220123 lib
+}
+set slow_corner SS
+set vt_flavors {LVT RVT SLVT}
+
+# timing
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/flow.sdc"}]
+set clock_wire_layer M5
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+set max_slvt_fraction 0.32
+
+# synthesis
+set synth_vt LVT
+set synth_period_ps 888.9
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set clock_gate_min_width 4
+set flop_cell DFFHQNx1_ASAP7_75t_L
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set synth_buffer {BUFx2_ASAP7_75t_L A Y}
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load_ff 3.898
+set synth_dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*
+}
+set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# scan
+set scan_flops {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_enable_port scan_en
+set scan_chains_per_clock {clk_sample 15 clk_fabric 1}
+
+# floorplan
+set core_width 235.4
+set core_height 147.2
+set core_margin 1.08
+set site asap7sc7p5t
+set macro_pin_tracks {M4 0.012}
+set target_utilization 0.52
+set aspect_ratio 1.6
+set hold_buffer_allowance 570.0
+set bank_master fakeram7_128x64
+set table_master fakeram7_256x32
+set coef_bank_pattern *coef*
+set macro_channel 14.04
+set macro_row_halo {1.08 1.08}
+set register_port_frontage 14.0
+set hold_buffer_cell BUFx2_ASAP7_75t_L
+set hold_buffers_per_pin 5
+set hold_buffer_fill 0.7
+set chirp_unit chirp
+set chirp_density_ratio 0.6
+set chirp_margin 2.0
+set port_group_gap 1.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power grid
+set supply_nets {VDD VSS}
+set rail_width 0.018
+set straps {
+  M5 0.12 0.072 5.4 0.3
+  M6 0.288 0.096 5.4 0.513
+  M7 0.544 4.856 10.8 2.7
+  M8 1.6 3.8 10.8 1.0
+  M9 1.6 3.8 10.8 1.0
+}
+set supply_pin_layer M9
+set via_cut_pitch {M6 M7 0.078 M8 M9 0.114}
+set macro_grid_halo 1.08
+
+# placement
+set place_density 0.60
+set min_routing_layer M2
+set max_routing_layer M7
+set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* SDFHx4* ICGx*DC*}
+set repair_timing_at_placement 1
