@@ -13,7 +13,10 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
+# the README's test command
+.PHONY: ci ci_model ci_function ci_flow formal eco_trial
 .PHONY: all synth scan floorplan pdn global_place detail_place place check_floorplan core_size times clean FORCE
+.PHONY: cts global_route detail_route route final gds clock_report
 
 ifneq ($(wildcard design.json),)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -34,6 +37,11 @@ INPUTS_3_floorplan := flow/floorplan.tcl flow/liberty.tcl flow/common.tcl $(BUIL
 INPUTS_4_pdn := flow/pdn.tcl flow/liberty.tcl flow/common.tcl $(BUILD)/3_floorplan.odb
 INPUTS_5_global_place := flow/global_place.tcl flow/scan_chains.tcl flow/liberty.tcl flow/common.tcl $(SDC_FILES) $(BUILD)/4_pdn.odb
 INPUTS_6_detail_place := flow/detail_place.tcl flow/shrink_image.py flow/liberty.tcl flow/common.tcl $(SDC_FILES) $(BUILD)/5_global_place.odb
+INPUTS_7_cts := flow/cts.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl $(SDC_FILES) $(BUILD)/6_detail_place.odb
+INPUTS_8_global_route := flow/global_route.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl $(SDC_FILES) $(BUILD)/7_cts.odb
+INPUTS_9_detail_route := flow/detail_route.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl $(SDC_FILES) $(BUILD)/8_global_route.odb
+INPUTS_10_final := flow/final.tcl flow/stream.py flow/shrink_image.py flow/corners.tcl flow/liberty.tcl flow/common.tcl $(SDC_FILES) \
+  $(BUILD)/9_detail_route.odb
 
 SETTINGS_1_synth := paths,libraries,synthesis
 SETTINGS_2_scan := paths,libraries,scan
@@ -41,12 +49,20 @@ SETTINGS_3_floorplan := paths,libraries,floorplan,placement
 SETTINGS_4_pdn := paths,libraries,power_grid
 SETTINGS_5_global_place := paths,libraries,timing,scan,placement
 SETTINGS_6_detail_place := paths,libraries,timing,placement
+SETTINGS_7_cts := paths,libraries,timing,placement,corners,clock_tree
+SETTINGS_8_global_route := paths,libraries,timing,placement,corners,clock_tree,global_route
+SETTINGS_9_detail_route := paths,libraries,timing,placement,corners,detail_route
+SETTINGS_10_final := paths,libraries,timing,corners,clock_tree,final
 
 VALUES_2_scan := threads=$(THREADS)
 VALUES_3_floorplan := threads=$(THREADS)
 VALUES_4_pdn := threads=$(THREADS)
 VALUES_5_global_place := threads=$(THREADS)
 VALUES_6_detail_place := threads=$(THREADS)
+VALUES_7_cts := threads=$(THREADS)
+VALUES_8_global_route := threads=$(THREADS)
+VALUES_9_detail_route := threads=$(THREADS)
+VALUES_10_final := threads=$(THREADS)
 
 all: detail_place
 
@@ -56,6 +72,10 @@ floorplan: $(BUILD)/3_floorplan.odb
 pdn: $(BUILD)/4_pdn.odb
 global_place: $(BUILD)/5_global_place.odb
 detail_place place: $(BUILD)/6_detail_place.odb
+cts: $(BUILD)/7_cts.odb
+global_route: $(BUILD)/8_global_route.odb
+detail_route route: $(BUILD)/9_detail_route.odb
+final gds: $(BUILD)/final.gds
 
 $(BUILD)/%.hash: $$(INPUTS_$$*) FORCE
 	@python3 flow/stamp.py $@ $(INPUTS_$*) flow/settings.tcl:$(SETTINGS_$*) $(VALUES_$*)
@@ -86,6 +106,26 @@ $(BUILD)/5_global_place.odb: $(BUILD)/5_global_place.hash
 $(BUILD)/6_detail_place.odb: $(BUILD)/6_detail_place.hash
 	$(call run_stage,6_detail_place,$(OPENROAD) flow/detail_place.tcl)
 
+$(BUILD)/7_cts.odb: $(BUILD)/7_cts.hash
+	$(call run_stage,7_cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/8_global_route.odb: $(BUILD)/8_global_route.hash
+	$(call run_stage,8_global_route,$(OPENROAD) flow/global_route.tcl)
+
+$(BUILD)/9_detail_route.odb: $(BUILD)/9_detail_route.hash
+	$(call run_stage,9_detail_route,$(OPENROAD) flow/detail_route.tcl)
+
+# the database and its def first, then the stream from the def
+$(BUILD)/final.gds: $(BUILD)/10_final.hash
+	$(call run_stage,10_final,$(OPENROAD) flow/final.tcl)
+	$(call run_stage,10_stream,klayout -zz -rd design=$(DESIGN) -rd build=$(BUILD) -r flow/stream.py)
+
+# skew, insertion delay and clock slew at every corner and mode
+CLOCK_DB ?= $(BUILD)/final.odb
+clock_report:
+	@test -f $(CLOCK_DB) || { echo "no database $(CLOCK_DB)"; exit 1; }
+	CLOCK_DB=$(CLOCK_DB) $(OPENROAD) flow/clock_report.tcl
+
 # floorplan and scan targets held against a placed database, as it stands
 check_floorplan:
 	@test -f $(CHECK_DB) || { echo "no database $(CHECK_DB)"; exit 1; }
@@ -97,6 +137,31 @@ core_size: $(BUILD)/1_synth.v
 
 times:
 	@for stage in $(LOGS)/*.time; do echo "$$(basename $$stage .time): $$(cat $$stage)"; done
+
+# checks run on every landing
+ci:
+	$(MAKE) ci_model
+	$(MAKE) -j2 ci_function ci_flow
+
+ci_model:
+	python3 -m pytest model -q
+	python3 model/gen_cases.py --check
+	$(MAKE) formal
+
+ci_function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+ci_flow: $(BUILD)/5_global_place.odb
+	$(MAKE) check_floorplan CHECK_DB=$(BUILD)/5_global_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_global_place.odb
+
+# no bank takes two accesses in one cycle, at every allowed size
+formal:
+	cd formal && sby -f -j 2 --prefix ../build/formal/bank_access bank_access.sby
+
+# trial synthesis of the triangle ECO against its instance limit
+eco_trial:
+	python3 eco/trial_count.py
 
 clean:
 	rm -rf $(BUILD)

@@ -61,8 +61,8 @@ set scan_enable_port scan_en
 set scan_chains_per_clock {clk_sample 15 clk_fabric 1}
 
 # floorplan
-set core_width 235.4
-set core_height 147.2
+set core_width 222.8
+set core_height 139.3
 set core_margin 1.08
 set site asap7sc7p5t
 set macro_pin_tracks {M4 0.012}
@@ -107,3 +107,22 @@ set min_routing_layer M2
 set max_routing_layer M7
 set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* SDFHx4* ICGx*DC*}
 set repair_timing_at_placement 1
+
+# corners
+set repair_corners {slow SS fast FF}
+set report_corners {slow SS typical TT fast FF}
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set clock_layers M5-M6
+set clock_trunk_rule {M5:M6 *2}
+set clock_trunk_name clock_trunk
+set port_skew_fraction 0.05
+set setup_margin 5
+set hold_margin 10
+set hold_buffer_limit 30
+set macro_clock_pin clk
+set port_register_ports {adc_* out_* h* rst_fabric_n}

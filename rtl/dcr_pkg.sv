@@ -1,7 +1,7 @@
 package dcr_pkg;
 
   // sizing
-  localparam int TAPS_PER_BRANCH = 4;
+  localparam int TAPS_PER_BRANCH = 3;
   localparam int NUM_TAPS = 64 * TAPS_PER_BRANCH;
   localparam int NUM_COEFS = NUM_TAPS / 2;
   localparam int NUM_SLOTS = TAPS_PER_BRANCH + 2;

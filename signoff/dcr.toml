@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/dcr/1_synth.v"
-odb = "build/dcr/6_final.odb"
-gds = "build/dcr/6_final.gds"
+odb = "build/dcr/final.odb"
+gds = "build/dcr/final.gds"
 
 # modes
 [[mode]]

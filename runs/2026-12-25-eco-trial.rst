@@ -1,0 +1,32 @@
+Triangle ECO trial
+==================
+
+Run: ``make eco_trial`` (``eco/trial_count.py``) on the first landed
+recursion, commit 5dbbe0e. The script applies ``eco/triangle.patch`` to a copy
+of the RTL and synthesizes the changed units with the flow's mapping.
+
+Resynthesizing a whole unit is not a measure of the ECO, because ABC maps the
+whole cone afresh. The base and the patched ``dcr_chirp`` share almost no cell
+signature (4,040 of 4,265 cells differ), and ``dcr_registers`` differs in 705 of
+879 cells for one added flop. The ECO itself is a patch of the routed netlist,
+so the count is taken from the new logic alone (``eco/triangle_delta.sv``,
+synthesized the same way) plus the base cells that it rewires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Instances
+   * - new logic: toggle and ``TRIANGLE`` flops, operand C inversion,
+       negated rate and its multiplexer, frequency low-bit correction
+     - 309 (2 flops)
+   * - operand B multiplexer, new select on 48 bits
+     - 48
+   * - low-bit cells of the five corrected sums
+     - 15 (estimate)
+   * - total
+     - 372, against the limit of 400
+
+The margin is small. The negated rate (an incrementer and a 48-bit
+multiplexer into R) is the largest part. The trial is to be repeated on the
+final recursion with placed timing (R15), which has not been run.

@@ -1,0 +1,61 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and 25 ps setup uncertainty, ideal clocks
+before the clock tree. Figures that include SRAM paths rest on their
+typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first synthesis, T = 4
+     - 1d73921
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10,493 (84,975 cells)
+     - First synthesis and the choice of TAPS_PER_BRANCH
+   * - trial placement, T = 4
+     - 1d73921
+     - detailed placement
+     - -6.9
+     - -113
+     - not run
+     - not run
+     - not run
+     - 11,906 (98,061 instances with taps and repair)
+     - Trial placement
+   * - trial placement, T = 3
+     - see the README
+     - detailed placement
+     - -29.6
+     - -9,814
+     - not run
+     - not run
+     - not run
+     - 10,566 (86,243 instances with taps and repair)
+     - Trial placement
+   * - ECO trial synthesis
+     - 5dbbe0e
+     - synthesis of the changed units
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 372 instances added or rewired (estimate)
+     - Triangle ECO trial
