@@ -45,7 +45,7 @@ The pipeline runs whenever ``CTRL.RUN`` is set and is never stalled.
      - see below
    * - Filter
      - ``dcr_fir_mac``
-     - symmetric pre-add, 16 multipliers of 17 x 16 bits, adder trees,
+     - symmetric pre-add, 4T multipliers of 17 x 16 bits, adder trees,
        40-bit accumulators
      - see below
    * - Output
@@ -111,7 +111,8 @@ depend on it.
      - 3
      - 4
 
-The planned value is 4. The value is set from the first synthesis to come
+The planned value was 4. The first synthesis at 4 gave 84,975 cells, and each
+step of the parameter moves about 8,600 cells, so the value is 3, which comes
 nearest 48,000 cells (see Size and floorplan).
 
 Chirp generator
@@ -236,7 +237,7 @@ Memories
    :header-rows: 1
 
    * - Use
-     - Count (T = 4)
+     - Count (T = 3)
      - Macro
      - Size (um)
      - Access per cycle
@@ -246,7 +247,7 @@ Memories
      - 8.36 x 42.0
      - one read
    * - Delay banks
-     - 12
+     - 10
      - ``fakeram7_128x64``
      - 16.72 x 21.6
      - one read or one write
@@ -363,23 +364,26 @@ input. LVT cells are used freely and SLVT cells on at most 32% of cells.
 Size and floorplan
 ------------------
 
-The first estimate at T = 4 is about 46,500 cells, of which about 6,700 are
-flops, and 6,500 um2 of standard cells after scan. Hold buffers at the macros
-and on scan paths add about 7,800 cells (570 um2). The macros take 6,460 um2
-(fourteen of 361.2 um2 and four of 351.1 um2). At the starting utilization of
-52%, cells and macros need a core of about (6,500 + 570 + 6,460) / 0.52 =
-26,000 um2, for example 204 x 128 um at 1.6:1. The outline is recomputed from
-the first synthesis and fixed at RTL freeze.
+The plan estimated about 46,500 cells at T = 4, 6,500 um2 of standard cells
+after scan and 570 um2 of hold buffers. The first synthesis, with delay-driven
+mapping against 888.9 ps, gave 84,975 cells (10,493 um2) at T = 4 and 76,322
+cells at T = 3. The multipliers and adder trees take about twice the cells
+that an area mapping gives, which the timing needs. At T = 3 the macros take
+5,738 um2 (twelve of 361.2 um2 and four of 351.1 um2). With the scan flops and
+the hold-buffer allowance, cells and macros need a core of 31,017 um2 at the
+starting utilization of 52%. The core is 222.8 x 139.3 um (1.60:1), inside a
+margin of 1.08 um. This outline is fixed at RTL freeze.
 
 Macros are placed only at R0, R180, MX or MY. ASAP7 is a FinFET process with
 one fin and gate direction, so a real SRAM turned by 90 degrees cannot be
-made, although an abstract would place and route. The fourteen 128 x 64
-macros therefore stand in two rows of seven along the north and south edges of
-the eastern part, each row as facing pairs (MY beside R0, or MX and R180 in the
-south row) with a channel of at least 14 um between the pin edges, since
-narrower rows get no taps. A row is 7 x 16.72 + 3 x 14 = 159 um long and 21.6
-um deep. The seventh macro of a row faces the open core at the row's end. The
-coefficient banks stand at the centre of each row.
+made, although an abstract would place and route. The twelve 128 x 64 macros
+therefore stand in two rows of six along the north and south edges of the
+eastern part, each row as facing pairs (R0 beside MY in the north row, MX
+beside R180 in the south row) with a channel of at least 14 um between the pin
+edges, since narrower rows get no taps. A row is 6 x 16.72 + 3 x 14 = 142.4 um
+long and 21.6 um deep. The coefficient banks stand at the centre of each row.
+The narrowest core that holds the LO table pairs, a bank row and the register
+port's frontage is 187.2 um.
 
 The floorplan follows the data from west to east. The capture flops line the
 west edge, the chirp generator sits behind them with lower placement density

@@ -1,0 +1,104 @@
+# Trumpeter-DCR
+
+Trumpeter-DCR is the stretch-processing dechirp receiver of one radar receive
+channel. It takes four 12-bit ADC samples in every cycle of the 1.125 GHz
+sample clock, mixes them with a locally generated chirp, filters and decimates
+the product by 64, and hands one complex 16-bit sample to the range FFT every
+16 cycles. It is one flat ASAP7 block, `dcr`, with 16 SRAM macros at the
+chosen filter size (`TAPS_PER_BRANCH` = 3) and an AHB-Lite port for
+configuration, LO tables and coefficients.
+
+![placed dcr, T = 3](runs/dcr_place_t3.png)
+
+The picture is the placed trial netlist: LO tables in the west corners, delay
+and coefficient banks in facing pairs along the north and south edges, the
+filter between them.
+
+## Status
+
+The design is not signed off. The RTL, the bench, the constraints and the
+flow through detailed placement are complete at full size. Clock trees,
+routing, GDS and the whole sign-off run are not done yet, so every layout,
+timing and deck check stands in `signoff/pending`. Figures below come from
+commit c106b6b and the runs recorded in `runs/`.
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Throughput | 16 cycles per output at most | 16.0 | bench `workload`, `signoff run --only bench` |
+| Bit-exact output against the model | every output | 8 of 8 bench runs pass | `signoff run --only bench` |
+| Corrected LO against true cosine and sine | 3 LSB | 2.18 LSB | `pytest model` |
+| No bank accessed twice in a cycle (R10) | proof at T = 3, 4, 5 | proved | `make formal` |
+| Line and branch coverage | 90% | 100% and 99.4% | `signoff run --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 control | passed, one control survivor | `signoff run --only mutants` |
+| Cells | about 48,000 | 76,322 at T = 3 (84,975 at T = 4) | first synthesis record |
+| Starting utilization | 52% | 53% after placement | trial placement record |
+| Outline | about 1.6:1 | 222.8 x 139.3 um core (1.60:1) | trial placement record |
+| Placed setup slack at SS, ideal clocks | within 44 ps of met | WNS -29.6 ps, TNS -9.8 ns | trial placement record |
+| SLVT share | 32% of cells at most | 1.5% after placement | trial placement record |
+| Constraints, taps before routing | `signoff --early` | PARTIAL, all judged items pass | CI |
+| ECO instances | 400 at most | 372 (estimate, first recursion) | ECO trial record |
+| Hold, clock skew, IR drop, DRC, LVS, power | as the specification | not run | |
+
+Timing figures that include SRAM paths rest on the macros' typical-only views
+and are estimates.
+
+Open items, besides the layout and sign-off stages:
+
+- The placed slack is negative in the multiplier stages of the mixer, the LO
+  correction and the filter, and on scan-enable pins that the flow times at
+  the functional period. The trial placement record gives the paths and the
+  planned fixes.
+- The locked limits give `cells = 96000`, twice the requirements' "about
+  48,000 cells". It is listed in `signoff/pending`.
+- One control mutant survives: the load condition of the coefficient lane
+  register in `dcr_table_access` can be inverted with no visible effect,
+  because the request fields it copies are held stable for the whole access.
+- The triangle ECO's trial has not been repeated on the final recursion with
+  placed timing.
+- The delay line's bank-access assertion fires when simulation starts from an
+  arbitrary state before any reset. Sign-off's RTL runs start from zero and
+  its gate-level runs have no assertions.
+
+## Tools
+
+The project needs these tools on `PATH`: `signoff` (the sign-off command,
+which judges every check), Yosys with `read_slang`, OpenROAD, Verilator,
+Icarus Verilog, SymbiYosys with Z3 and ABC, KLayout, Python 3 with pytest, and
+the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
+Only `signoff`'s verdict counts as sign-off.
+
+## Use
+
+The test command is `make ci` (what `.ci/run` runs). It runs the model's
+tests, the check that the committed vectors equal the model's, the bank-access
+proof, `signoff run signoff/dcr.toml --only lock,design,bench,coverage,mutants`,
+the flow through global placement, the floorplan and scan check, and
+`signoff run --early` on the placed database.
+
+| Command | Result |
+| --- | --- |
+| `make synth`, `scan`, `floorplan`, `pdn`, `global_place`, `place` | the flow's stages, each into `build/dcr/` |
+| `make core_size` | outline at 52% from the synthesized area |
+| `make check_floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers |
+| `make formal` | bank-access proof at T = 3, 4 and 5 |
+| `make eco_trial` | instance count of the triangle ECO |
+| `python3 model/gen_cases.py` | rewrites the bench vectors in `tests/cases/` |
+
+A stage reruns only when the content of its inputs changes. `THREADS`
+(default 8) pins the thread count.
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `doc/` | specification, interface, design review |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | self-checking testbench and the SRAM models |
+| `model/` | bit-exact Python model, its tests and the vector generator |
+| `tests/cases/` | generated vectors |
+| `constraints/` | SDC by mode, with common pieces by clock and interface |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `formal/` | bank-access proof |
+| `eco/` | the triangle ECO's patch and its trial count |
+| `signoff/` | sign-off configuration, locked limits, bump sources, pending items |
+| `runs/` | table of runs and a record of each run that decided something |
