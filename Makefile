@@ -14,7 +14,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 # the README's test command
-.PHONY: ci ci_model ci_function ci_flow formal eco_trial
+.PHONY: ci ci_model ci_function ci_flow formal formal_induction eco_trial
 .PHONY: all synth scan floorplan pdn global_place detail_place place check_floorplan core_size times clean FORCE
 .PHONY: cts global_route detail_route route final gds clock_report
 
@@ -115,16 +115,15 @@ $(BUILD)/8_global_route.odb: $(BUILD)/8_global_route.hash
 $(BUILD)/9_detail_route.odb: $(BUILD)/9_detail_route.hash
 	$(call run_stage,9_detail_route,$(OPENROAD) flow/detail_route.tcl)
 
-# the database and its def first, then the stream from the def
 $(BUILD)/final.gds: $(BUILD)/10_final.hash
 	$(call run_stage,10_final,$(OPENROAD) flow/final.tcl)
-	$(call run_stage,10_stream,klayout -zz -rd design=$(DESIGN) -rd build=$(BUILD) -r flow/stream.py)
 
 # skew, insertion delay and clock slew at every corner and mode
 CLOCK_DB ?= $(BUILD)/final.odb
+CLOCK_SPEF ?= $(BUILD)/final.spef
 clock_report:
 	@test -f $(CLOCK_DB) || { echo "no database $(CLOCK_DB)"; exit 1; }
-	CLOCK_DB=$(CLOCK_DB) $(OPENROAD) flow/clock_report.tcl
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD) flow/clock_report.tcl
 
 # floorplan and scan targets held against a placed database, as it stands
 check_floorplan:
@@ -155,13 +154,45 @@ ci_flow: $(BUILD)/5_global_place.odb
 	$(MAKE) check_floorplan CHECK_DB=$(BUILD)/5_global_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_global_place.odb
 
-# no bank takes two accesses in one cycle, at every allowed size
+# no bank takes two accesses in one cycle, at every allowed size; the chirp recursion equals its first landed form
+FIRST_RECURSION := 5dbbe0e
+
 formal:
 	cd formal && sby -f -j 2 --prefix ../build/formal/bank_access bank_access.sby
+	mkdir -p build/formal/first
+	for unit in dcr_adc_capture dcr_chirp; do \
+	  git show $(FIRST_RECURSION):rtl/$$unit.sv | sed "s/^module $$unit\b/module $${unit}_first/" > build/formal/first/$${unit}_first.sv; \
+	done
+	cd formal && sby -f -j 2 --prefix ../build/formal/chirp_equiv chirp_equiv.sby pdr
+
+# the same equivalence by k-induction with z3, about 50 minutes, outside CI
+formal_induction: formal
+	cd formal && sby -f --prefix ../build/formal/chirp_equiv chirp_equiv.sby induction
 
 # trial synthesis of the triangle ECO against its instance limit
 eco_trial:
 	python3 eco/trial_count.py
+
+# the project's own sign-off scripts, on the final netlist and database unless others are named
+.PHONY: scan_flush reset_xcheck vt_share netlist
+SIGNOFF_NETLIST ?= $(BUILD)/final.v
+SIGNOFF_DB ?= $(BUILD)/final.odb
+RESET_NETLISTS ?= $(BUILD)/1_synth.v $(SIGNOFF_NETLIST)
+
+scan_flush:
+	python3 flow/scan_flush.py $(SIGNOFF_NETLIST)
+
+reset_xcheck:
+	@status=0; for netlist in $(RESET_NETLISTS); do python3 flow/reset_xcheck.py $$netlist || status=1; done; exit $$status
+
+vt_share:
+	python3 flow/vt_share.py $(SIGNOFF_DB)
+
+# netlist of an earlier database, for these scripts while the flow stops short of the final stage
+NETLIST_DB ?= $(BUILD)/6_detail_place.odb
+netlist:
+	@test -f $(NETLIST_DB) || { echo "no database $(NETLIST_DB)"; exit 1; }
+	NETLIST_DB=$(NETLIST_DB) NETLIST=$(NETLIST_DB:.odb=.v) $(OPENROAD) flow/write_netlist.tcl
 
 clean:
 	rm -rf $(BUILD)

@@ -134,9 +134,13 @@ specification. The last column names the test or run that covers the finding.
      - The planned ECO complemented the rate only in the operand multiplexers,
        so the frequency fell by 8 instead of 4 per word on every later word.
      - medium
-     - The specification gives the held toggle, the constant corrections on
-       the trigger's word and the true negation loaded into R.
-     - Trial synthesis of the ECO on the final recursion, with placed timing.
+     - The recursion loads its start values on the edge before the trigger's
+       word, so the ECO only changes the loads: F keeps its recursion and R
+       loads the true negation -R0, with a held toggle choosing every second
+       trigger. No constant correction enters the adders.
+     - Equivalence proof of the recursion against its first form; trial
+       synthesis of the ECO on that recursion; placed timing of the trial
+       still to be run.
    * - R16
      - The rule that each clock runs through its reset contradicted the rule
        for a stopped ``clk_sample``, so a reset with the clock stopped reset

@@ -129,10 +129,19 @@ In each cycle that carries a valid word, the operands are
 
 The phase of lane j is A + jB + j(j-1)/2 C, so the lanes get A, A+B, A+2B+C
 and A+3B+3C. The state then advances to P = A + 4B + 6C, F = B + 4C and
-R = C. No restart value is precomputed or stored. Each recursion closes in
-one cycle through its operand multiplexer. While ``CTRL.RUN`` is clear, P, F
-and R are zero, so after ``CTRL.RUN`` rises and before the first trigger every
-lane phase is zero.
+R = C. No restart value is precomputed or stored. While ``CTRL.RUN`` is clear,
+P, F and R are zero, so after ``CTRL.RUN`` rises and before the first trigger
+every lane phase is zero.
+
+The implementation takes the trigger from the port register, one cycle ahead
+of its word, and loads (P0, F0, R0) into the state registers on the edge
+before the trigger's word. The adders then always read (P, F, R), and the
+only multiplexer in each recursion is the load multiplexer at the state
+register's input, so each recursion closes in one cycle with no multiplexer
+in front of the adders. This form is proved equivalent to the first landed
+form, which selected the operands in front of the adders, by induction and by
+PDR (``make formal``), for start values that stay unchanged while
+``CTRL.RUN`` is set.
 
 LO lookup
 ~~~~~~~~~
@@ -426,22 +435,25 @@ ECO provision
 -------------
 
 The planned ECO adds ``CTRL.TRIANGLE``. With it set, every second trigger
-keeps the live frequency as operand B instead of F0, and negates the rate
-until the next trigger, while the phase still reloads from P0. With it clear
+keeps the live frequency instead of reloading F0, and negates the rate until
+the next trigger, while the phase still reloads from P0. With it clear
 nothing changes.
 
-The negation must be exact on every word, not only on the trigger's word. On
-the trigger's word the ECO selects B = F and C = ~R0 (the one's complement).
-The missing +1 of each use of C then enters the adders as a constant
-correction: +1 in lane 2, +3 in lane 3, +6 in the phase recursion and +4 in
-the frequency recursion. The rate register loads ~R0 + 1 = -R0, so on the
-following words C = R is already the true negation and no correction is
-needed. A held toggle flop, which flips on each trigger while ``TRIANGLE`` is
-set, selects every second trigger, and ``TRIANGLE`` itself is the second new
-flop. The corrections enter the lane and recursion adders, which are the
-tightest single-cycle paths, so the ECO's trial synthesis is repeated on the
-final recursion with placed slow-corner timing, and its added and changed
-instances are counted against the limit of 400.
+The state registers load the start values on the edge before the trigger's
+word, so the ECO changes only those loads. On a reversing trigger the
+frequency register takes its ordinary recursion F = B + 4C in place of F0,
+and the rate register takes -R0 = ~R0 + 1. The incrementer works on the static
+start register, outside the recursion, and the following words use R = -R0
+with no correction, so the negation is exact on every word. A toggle flop,
+which flips on each trigger while ``TRIANGLE`` is set, selects every second
+trigger, and ``TRIANGLE`` itself is the second new flop.
+
+With the operand multiplexers of the first landed form, the same ECO needed
+the one's complement of R0 in the operands and constant corrections of +1, +3,
++6 and +4 in the lane and recursion adders, which are the tightest
+single-cycle paths. The trial synthesis of the ECO counts its added and
+rewired instances against the limit of 400 (``make eco_trial``), and is
+repeated with placed slow-corner timing before the ECO is taken.
 
 The base layout keeps lower placement density around the chirp generator and
 no spare gates.

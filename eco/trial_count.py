@@ -11,10 +11,8 @@ BUILD = ROOT / "build" / "eco"
 UNITS = ["dcr_chirp", "dcr_registers"]
 LIMIT = 400
 
-# the operand B multiplexer takes a new select on all 48 bits, and about three cells at the low end of each of the five
-# sums that take a constant correction lose their constant input
-PHASE_BITS_REWIRED = 48
-LOW_BIT_CELLS = 15
+# the frequency register's load multiplexer takes a new select on all 48 bits
+FREQ_BITS_REWIRED = 48
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 
 
@@ -119,7 +117,7 @@ def main():
 
     # the ECO itself patches the routed netlist: new cells from the delta, plus the base cells whose inputs it rewires
     added = delta_cells()
-    rewired = PHASE_BITS_REWIRED + LOW_BIT_CELLS
+    rewired = FREQ_BITS_REWIRED
     estimate = len(added) + rewired
     print(f"delta logic: {len(added)} cells ({sum(1 for cell in added if cell[0].startswith('DFF'))} flops); "
           f"rewired base cells {rewired}; estimate {estimate} (limit {LIMIT})")

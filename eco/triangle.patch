@@ -1,6 +1,6 @@
 diff -u a/rtl/dcr.sv b/rtl/dcr.sv
---- a/rtl/dcr.sv	2026-12-25 06:38:45.930031668 +0000
-+++ b/rtl/dcr.sv	2026-12-25 06:38:46.026780243 +0000
+--- a/rtl/dcr.sv	2026-12-25 09:22:59.619073249 +0000
++++ b/rtl/dcr.sv	2026-12-25 09:22:59.696466906 +0000
 @@ -29,6 +29,7 @@
  
    logic                                           rst;
@@ -26,8 +26,8 @@ diff -u a/rtl/dcr.sv b/rtl/dcr.sv
      .start_freq  (start_freq),
      .rate        (rate),
 diff -u a/rtl/dcr_chirp.sv b/rtl/dcr_chirp.sv
---- a/rtl/dcr_chirp.sv	2026-12-25 06:38:45.929981211 +0000
-+++ b/rtl/dcr_chirp.sv	2026-12-25 06:38:51.808343310 +0000
+--- a/rtl/dcr_chirp.sv	2026-12-25 09:22:59.618976502 +0000
++++ b/rtl/dcr_chirp.sv	2026-12-25 09:22:59.696127343 +0000
 @@ -6,6 +6,7 @@
    input  logic                              run,
    input  logic                              scan_en,
@@ -36,29 +36,20 @@ diff -u a/rtl/dcr_chirp.sv b/rtl/dcr_chirp.sv
    input  logic [PHASE_BITS-1:0]             start_phase,
    input  logic [PHASE_BITS-1:0]             start_freq,
    input  logic [PHASE_BITS-1:0]             rate,
-@@ -20,6 +21,9 @@
+@@ -20,6 +21,8 @@
    logic [PHASE_BITS-1:0]          phase_state;
    logic [PHASE_BITS-1:0]          freq_state;
    logic [PHASE_BITS-1:0]          rate_state;
 +  logic                           second_trigger;
 +  logic                           reverse;
-+  logic [PHASE_BITS-1:0]          negated_rate;
    logic [PHASE_BITS-1:0]          operand_a;
    logic [PHASE_BITS-1:0]          operand_b;
    logic [PHASE_BITS-1:0]          operand_c;
-@@ -41,6 +45,7 @@
-   logic [PHASE_BITS-1:0]          lane3_carry;
-   logic [PHASE_BITS-1:0]          lane3_final_sum;
-   logic [PHASE_BITS-1:0]          lane3_final_carry;
-+  logic [PHASE_BITS-1:0]          lane3_majority;
-   logic [PHASE_BITS-1:0]          lane1_low;
-   logic [PHASE_BITS-1:0]          lane2_low;
-   logic [PHASE_BITS-1:0]          lane3_low;
-@@ -93,14 +98,27 @@
-     .gclk    (gclk)
-   );
+@@ -112,6 +115,16 @@
+   // frequency recursion, b + 4c
+   assign next_freq = operand_b + rate_times4;
  
-+  // every second trigger reverses the sweep
++  // every second trigger keeps the live frequency and negates the rate
 +  always_ff @(posedge gclk) begin
 +    if (rst || !run || !triangle)
 +      second_trigger <= 1'b0;
@@ -67,66 +58,24 @@ diff -u a/rtl/dcr_chirp.sv b/rtl/dcr_chirp.sv
 +  end
 +
 +  assign reverse = trigger & second_trigger;
-+  assign negated_rate = ~rate + 1'b1;
 +
-   // operand select
-+  // A reversing trigger keeps the live frequency and takes the one's complement of the rate. The +1 of each use
-+  // of c enters the free low bits of the sums below: +6 in the phase, +4 in the frequency, +1 and +3 in lanes 2 and 3.
-   assign operand_a = trigger ? start_phase : phase_state;
--  assign operand_b = trigger ? start_freq : freq_state;
--  assign operand_c = trigger ? rate : rate_state;
-+  assign operand_b = (trigger && !reverse) ? start_freq : freq_state;
-+  assign operand_c = trigger ? (rate ^ {PHASE_BITS{reverse}}) : rate_state;
- 
-   // phase recursion, a + 4b + 6c
--  assign freq_times4 = operand_b << 2;
--  assign rate_times4 = operand_c << 2;
-+  assign freq_times4 = {operand_b[PHASE_BITS-3:0], reverse, reverse};
-+  assign rate_times4 = {operand_c[PHASE_BITS-3:0], reverse, reverse};
-   assign rate_times2 = operand_c << 1;
- 
-   assign phase_sum = operand_a ^ freq_times4 ^ rate_times4;
-@@ -110,7 +128,7 @@
-   assign next_phase = phase_final_sum + phase_final_carry;
- 
-   // frequency recursion, b + 4c
--  assign next_freq = operand_b + rate_times4;
-+  assign next_freq = operand_b + {operand_c[PHASE_BITS-3:0], reverse, reverse} + reverse;
- 
    // chirp state
-   always_ff @(posedge gclk) begin
-@@ -121,7 +139,7 @@
-     end else begin
-       phase_state <= next_phase;
-       freq_state <= next_freq;
--      rate_state <= operand_c;
-+      rate_state <= reverse ? negated_rate : operand_c;
-     end
-   end
- 
-@@ -134,14 +152,15 @@
- 
-   assign lane1_low = a_low + b_low;
- 
--  assign lane2_sum = a_low ^ (b_low << 1) ^ c_low;
--  assign lane2_carry = majority(a_low, b_low << 1, c_low) << 1;
-+  assign lane2_sum = a_low ^ {b_low[PHASE_BITS-2:0], reverse} ^ c_low;
-+  assign lane2_carry = majority(a_low, {b_low[PHASE_BITS-2:0], reverse}, c_low) << 1;
-   assign lane2_low = lane2_sum + lane2_carry;
- 
-   assign lane3_sum = lane2_sum ^ lane2_carry ^ b_low;
-   assign lane3_carry = majority(lane2_sum, lane2_carry, b_low) << 1;
--  assign lane3_final_sum = lane3_sum ^ lane3_carry ^ (c_low << 1);
--  assign lane3_final_carry = majority(lane3_sum, lane3_carry, c_low << 1) << 1;
-+  assign lane3_final_sum = lane3_sum ^ lane3_carry ^ {c_low[PHASE_BITS-2:0], reverse};
-+  assign lane3_majority = majority(lane3_sum, lane3_carry, {c_low[PHASE_BITS-2:0], reverse});
-+  assign lane3_final_carry = {lane3_majority[PHASE_BITS-2:0], reverse};
-   assign lane3_low = lane3_final_sum + lane3_final_carry;
- 
-   always_ff @(posedge gclk) begin
+   // The start values are loaded on the edge before the trigger's word, so that no multiplexer sits in front of the
+   // adders.
+@@ -120,6 +133,10 @@
+       phase_state <= '0;
+       freq_state <= '0;
+       rate_state <= '0;
++    end else if (reverse) begin
++      phase_state <= start_phase;
++      freq_state <= next_freq;
++      rate_state <= ~rate + 1'b1;
+     end else if (trigger) begin
+       phase_state <= start_phase;
+       freq_state <= start_freq;
 diff -u a/rtl/dcr_registers.sv b/rtl/dcr_registers.sv
---- a/rtl/dcr_registers.sv	2026-12-25 06:38:45.930014001 +0000
-+++ b/rtl/dcr_registers.sv	2026-12-25 06:38:46.026475259 +0000
+--- a/rtl/dcr_registers.sv	2026-12-25 09:22:59.619050375 +0000
++++ b/rtl/dcr_registers.sv	2026-12-25 09:22:59.696255675 +0000
 @@ -12,6 +12,7 @@
    output logic [31:0]           register_rdata,
    input  logic                  sat_set,

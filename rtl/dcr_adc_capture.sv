@@ -72,7 +72,7 @@ module dcr_adc_capture
     end
   end
 
-  assign capture_trig = trig_delay[0];
+  assign capture_trig = port_trig;
   assign mix_valid = valid_delay[FLAG_STAGES-1];
   assign mix_trig = trig_delay[FLAG_STAGES-1];
 

@@ -93,10 +93,10 @@ module dcr_chirp
     .gclk    (gclk)
   );
 
-  // operand select
-  assign operand_a = trigger ? start_phase : phase_state;
-  assign operand_b = trigger ? start_freq : freq_state;
-  assign operand_c = trigger ? rate : rate_state;
+  // operands
+  assign operand_a = phase_state;
+  assign operand_b = freq_state;
+  assign operand_c = rate_state;
 
   // phase recursion, a + 4b + 6c
   assign freq_times4 = operand_b << 2;
@@ -113,15 +113,20 @@ module dcr_chirp
   assign next_freq = operand_b + rate_times4;
 
   // chirp state
+  // The start values are loaded on the edge before the trigger's word, so that no multiplexer sits in front of the
+  // adders.
   always_ff @(posedge gclk) begin
     if (rst || !run) begin
       phase_state <= '0;
       freq_state <= '0;
       rate_state <= '0;
+    end else if (trigger) begin
+      phase_state <= start_phase;
+      freq_state <= start_freq;
+      rate_state <= rate;
     end else begin
       phase_state <= next_phase;
       freq_state <= next_freq;
-      rate_state <= operand_c;
     end
   end
 

@@ -1,8 +1,9 @@
 Triangle ECO trial
 ==================
 
-Run: ``make eco_trial`` (``eco/trial_count.py``) on the first landed
-recursion, commit 5dbbe0e. The script applies ``eco/triangle.patch`` to a copy
+First run: ``make eco_trial`` (``eco/trial_count.py``) on the first landed
+recursion, commit 5dbbe0e. The patch of that run is in the history of
+``eco/triangle.patch``. The script applies ``eco/triangle.patch`` to a copy
 of the RTL and synthesizes the changed units with the flow's mapping.
 
 Resynthesizing a whole unit is not a measure of the ECO, because ABC maps the
@@ -28,5 +29,24 @@ synthesized the same way) plus the base cells that it rewires:
      - 372, against the limit of 400
 
 The margin is small. The negated rate (an incrementer and a 48-bit
-multiplexer into R) is the largest part. The trial is to be repeated on the
-final recursion with placed timing (R15), which has not been run.
+multiplexer into R) is the largest part.
+
+Second trial, on the restructured recursion (the state registers load the
+start values on the edge before the trigger's word). The ECO then changes only
+the loads: the frequency register keeps its recursion on a reversing trigger
+and the rate register loads -R0, so no constant correction enters the adders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Instances
+   * - new logic: toggle and ``TRIANGLE`` flops, negated rate and its
+       multiplexer, load select
+     - 170 (2 flops)
+   * - frequency load multiplexer, new select on 48 bits
+     - 48
+   * - total
+     - 218, against the limit of 400
+
+The repeat with placed slow-corner timing (R15) has not been run.

@@ -59,3 +59,13 @@ typical-only views and are estimates.
      - 
      - 372 instances added or rewired (estimate)
      - Triangle ECO trial
+   * - ECO trial synthesis, restructured recursion
+     - the commit that restructures the recursion
+     - synthesis of the changed units
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 218 instances added or rewired (estimate)
+     - Triangle ECO trial
