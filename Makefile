@@ -51,7 +51,7 @@ SETTINGS_5_global_place := paths,libraries,timing,scan,placement
 SETTINGS_6_detail_place := paths,libraries,timing,placement
 SETTINGS_7_cts := paths,libraries,timing,placement,corners,clock_tree
 SETTINGS_8_global_route := paths,libraries,timing,placement,corners,clock_tree,global_route
-SETTINGS_9_detail_route := paths,libraries,timing,placement,corners,detail_route
+SETTINGS_9_detail_route := paths,libraries,timing,placement,corners,clock_tree,detail_route
 SETTINGS_10_final := paths,libraries,timing,corners,clock_tree,final
 
 VALUES_2_scan := threads=$(THREADS)
@@ -165,7 +165,7 @@ formal:
 	done
 	cd formal && sby -f -j 2 --prefix ../build/formal/chirp_equiv chirp_equiv.sby pdr
 
-# the same equivalence by k-induction with z3, about 50 minutes, outside CI
+# the same equivalence by k-induction with z3, about 30 minutes, outside CI
 formal_induction: formal
 	cd formal && sby -f --prefix ../build/formal/chirp_equiv chirp_equiv.sby induction
 

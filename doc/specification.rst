@@ -411,7 +411,9 @@ Clock and power
 ``clk_sample`` enters at the middle of the west edge. Its tree balances the
 west capture flops, the east output flops and the macro clock pins. The SRAM
 clock pins hang on the register tree rather than on a separate macro tree, and
-the trunk runs on M5 and M6 under a double-width, double-spacing rule.
+the trunk runs on M5 and M6 under a double-spacing rule at the default width,
+since ASAP7's width tables allow only the default width or at least 0.12 um
+on M5 and 0.16 um on M6.
 ``clk_fabric`` enters on the north edge and has a small tree of its own.
 
 The grid has M1 and M2 rails, M5 and M6 straps across the core and over the

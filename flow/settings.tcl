@@ -111,10 +111,15 @@ set repair_timing_at_placement 1
 # corners
 set repair_corners {slow SS fast FF}
 set report_corners {slow SS typical TT fast FF}
+set timing_modes {func constraints/func.sdc shift constraints/shift.sdc capture constraints/capture.sdc}
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_entry_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set clock_ports {clk_sample clk_fabric}
+set clock_gate_cells ICGx*
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set clock_layers M5-M6
@@ -124,5 +129,28 @@ set port_skew_fraction 0.05
 set setup_margin 5
 set hold_margin 10
 set hold_buffer_limit 30
+set tester_port_patterns {scan_en test_mode rst_sample_n scan_in*}
 set macro_clock_pin clk
 set port_register_ports {adc_* out_* h* rst_fabric_n}
+
+# global route
+set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+set congestion_iterations 50
+set antenna_iterations 5
+
+# detail route
+set route_iterations 64
+set fill_cells {
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+
+# final
+set extraction_rules $platform_dir/rcx_patterns.rules
+set stream_technology $platform_dir/KLayout/asap7.lyt
+set cell_streams [list \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set stream_black_boxes {fakeram7_.*}

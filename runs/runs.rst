@@ -69,3 +69,23 @@ typical-only views and are estimates.
      - 
      - 218 instances added or rewired (estimate)
      - Triangle ECO trial
+   * - restructured recursion, placement
+     - 0b36e62 with the flow constraints' scan_en multicycle
+     - detailed placement
+     - -5.2
+     - -63
+     - not run
+     - not run
+     - not run
+     - 10,509
+     - Chirp recursion restructured
+   * - first route (RTL of c106b6b)
+     - c106b6b
+     - final, GDS
+     - -421.5 (+3.6 without tester ports)
+     - -149,089 (0)
+     - -25.9 SS, -16.7 FF
+     - 0
+     - 0 router markers
+     - 11,040 before fill
+     - First route
