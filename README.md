@@ -21,8 +21,8 @@ flow through detailed placement are complete at full size and pass CI. The
 clock-tree, routing and final stages have made one routed trial with GDS, on
 the RTL before the chirp recursion was restructured, and no sign-off run has
 been made on it, so every layout, timing and deck check stands in
-`signoff/pending`. Figures below come from commit 0b36e62 and its flow
-constraints unless the run named says otherwise; the runs are recorded in
+`signoff/pending`. Figures below come from commit ccc12f6 unless the run
+named says otherwise; the runs are recorded in
 `runs/`.
 
 | Target | Specification | Measured | Run |
