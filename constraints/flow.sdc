@@ -7,7 +7,15 @@ source [file join [file dirname [info script]] clocks_and_ports.tcl]
 source [file join [file dirname [info script]] scan_ports.tcl]
 source [file join [file dirname [info script]] test_controls.tcl]
 
-# scan_en switches only in the shift and capture modes, whose clocks run at 10 ns, and every sign-off mode holds it
-# constant, so its paths here get the cycles of the test period
-set_multicycle_path -setup 11 -from [get_ports scan_en]
-set_multicycle_path -hold 10 -from [get_ports scan_en]
+# the test ports switch only in the shift and capture modes, whose clocks run at 10 ns, and every sign-off mode either
+# holds them constant (scan_en, test_mode) or times them at the test period (scan_in, scan_out, and rst_sample_n
+# through the capture bypass). so their paths here get the cycles of the test period for setup, with hold still
+# checked on the launching edge. this variant only steers repair: sign-off times the same paths in the shift and
+# capture modes at their own period. rst_sample_n's path to the synchronizers, the only one that func uses, is a
+# single wire to a first stage, far inside the functional bound.
+set test_period_cycles [expr {int(ceil(10000.0 / $sample_period))}]
+set tester_paths [get_ports {scan_en test_mode rst_sample_n scan_in*}]
+set_multicycle_path -setup $test_period_cycles -from $tester_paths
+set_multicycle_path -hold [expr {$test_period_cycles - 1}] -from $tester_paths
+set_multicycle_path -setup $test_period_cycles -to [get_ports scan_out*]
+set_multicycle_path -hold [expr {$test_period_cycles - 1}] -to [get_ports scan_out*]

@@ -147,13 +147,7 @@ report_to 7_cts_tree.txt {
 
 # setup first, then hold with both corners in view
 hold_clock_tree
-# the tester ports are timed at the functional period from the mean clock arrival, a budget that their paths into
-# the early clock gates and across the crossing bound cannot meet once the tree exists; setup repair stops at them
-# before it reaches the datapath, so they are set aside for setup repair alone and every report still shows them
-set tester_ports [get_ports $tester_port_patterns]
-set_false_path -setup -from $tester_ports
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-unset_path_exceptions -setup -from $tester_ports
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
 detailed_placement
 optimize_mirroring

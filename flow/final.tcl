@@ -29,13 +29,6 @@ report_to final_timing.txt {
   report_corner_slack "final, extracted" $report_corners
   report_timing_summary "final"
 }
-# the same figures without the tester ports' paths, whose functional-period budget the tree cannot meet
-set tester_ports [get_ports $tester_port_patterns]
-set_false_path -setup -from $tester_ports
-report_to final_timing_datapath.txt {
-  report_corner_slack "final, extracted, tester ports set aside for setup" $report_corners
-}
-unset_path_exceptions -setup -from $tester_ports
 report_to final_units.txt {
   report_units
 }

@@ -24,13 +24,7 @@ report_to 8_global_route_before_repair.txt {
 # repair with the routed parasitics, then route the nets that moved
 hold_clock_tree
 repair_design
-# the tester ports are timed at the functional period from the mean clock arrival, a budget that their paths into
-# the early clock gates and across the crossing bound cannot meet once the tree exists; setup repair stops at them
-# before it reaches the datapath, so they are set aside for setup repair alone and every report still shows them
-set tester_ports [get_ports $tester_port_patterns]
-set_false_path -setup -from $tester_ports
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-unset_path_exceptions -setup -from $tester_ports
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
 global_route -start_incremental
 detailed_placement

@@ -129,7 +129,6 @@ set port_skew_fraction 0.05
 set setup_margin 5
 set hold_margin 10
 set hold_buffer_limit 30
-set tester_port_patterns {scan_en test_mode rst_sample_n scan_in*}
 set macro_clock_pin clk
 set port_register_ports {adc_* out_* h* rst_fabric_n}
 
