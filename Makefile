@@ -16,7 +16,7 @@ SHELL := /bin/bash
 # the README's test command
 .PHONY: ci ci_model ci_function ci_flow formal formal_induction eco_trial
 .PHONY: all synth scan floorplan pdn global_place detail_place place check_floorplan core_size times clean FORCE
-.PHONY: cts global_route detail_route route final gds clock_report
+.PHONY: cts global_route detail_route route eco final gds clock_report
 
 ifneq ($(wildcard design.json),)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -40,8 +40,9 @@ INPUTS_6_detail_place := flow/detail_place.tcl flow/shrink_image.py flow/liberty
 INPUTS_7_cts := flow/cts.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl $(SDC_FILES) $(BUILD)/6_detail_place.odb
 INPUTS_8_global_route := flow/global_route.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl $(SDC_FILES) $(BUILD)/7_cts.odb
 INPUTS_9_detail_route := flow/detail_route.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl $(SDC_FILES) $(BUILD)/8_global_route.odb
+INPUTS_9_eco := flow/eco.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl $(SDC_FILES) $(BUILD)/9_detail_route.odb
 INPUTS_10_final := flow/final.tcl flow/stream.py flow/shrink_image.py flow/corners.tcl flow/liberty.tcl flow/common.tcl $(SDC_FILES) \
-  $(BUILD)/9_detail_route.odb
+  $(BUILD)/9_eco.odb
 
 SETTINGS_1_synth := paths,libraries,synthesis
 SETTINGS_2_scan := paths,libraries,scan
@@ -52,6 +53,7 @@ SETTINGS_6_detail_place := paths,libraries,timing,placement
 SETTINGS_7_cts := paths,libraries,timing,placement,corners,clock_tree
 SETTINGS_8_global_route := paths,libraries,timing,placement,corners,clock_tree,global_route
 SETTINGS_9_detail_route := paths,libraries,timing,placement,corners,clock_tree,detail_route
+SETTINGS_9_eco := paths,libraries,timing,placement,corners,clock_tree,global_route,detail_route,final
 SETTINGS_10_final := paths,libraries,timing,corners,clock_tree,final
 
 VALUES_2_scan := threads=$(THREADS)
@@ -62,6 +64,7 @@ VALUES_6_detail_place := threads=$(THREADS)
 VALUES_7_cts := threads=$(THREADS)
 VALUES_8_global_route := threads=$(THREADS)
 VALUES_9_detail_route := threads=$(THREADS)
+VALUES_9_eco := threads=$(THREADS)
 VALUES_10_final := threads=$(THREADS)
 
 all: detail_place
@@ -75,6 +78,7 @@ detail_place place: $(BUILD)/6_detail_place.odb
 cts: $(BUILD)/7_cts.odb
 global_route: $(BUILD)/8_global_route.odb
 detail_route route: $(BUILD)/9_detail_route.odb
+eco: $(BUILD)/9_eco.odb
 final gds: $(BUILD)/final.gds
 
 $(BUILD)/%.hash: $$(INPUTS_$$*) FORCE
@@ -114,6 +118,9 @@ $(BUILD)/8_global_route.odb: $(BUILD)/8_global_route.hash
 
 $(BUILD)/9_detail_route.odb: $(BUILD)/9_detail_route.hash
 	$(call run_stage,9_detail_route,$(OPENROAD) flow/detail_route.tcl)
+
+$(BUILD)/9_eco.odb: $(BUILD)/9_eco.hash
+	$(call run_stage,9_eco,$(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/final.gds: $(BUILD)/10_final.hash
 	$(call run_stage,10_final,$(OPENROAD) flow/final.tcl)
@@ -193,6 +200,17 @@ NETLIST_DB ?= $(BUILD)/6_detail_place.odb
 netlist:
 	@test -f $(NETLIST_DB) || { echo "no database $(NETLIST_DB)"; exit 1; }
 	NETLIST_DB=$(NETLIST_DB) NETLIST=$(NETLIST_DB:.odb=.v) $(OPENROAD) flow/write_netlist.tcl
+
+# the whole sign-off: the flow to GDS, the sign-off command in every mode and corner, then the project's own scripts.
+# RECORD=1 writes the run's figures to runs/signoff.csv.
+.PHONY: signoff own_signoff
+SIGNOFF_FLAGS := -j $(THREADS) $(if $(RECORD),--record)
+signoff: $(BUILD)/final.gds
+	@status=0; signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	  python3 flow/own_signoff.py || status=1; exit $$status
+
+own_signoff:
+	python3 flow/own_signoff.py
 
 clean:
 	rm -rf $(BUILD)

@@ -19,3 +19,7 @@ set_multicycle_path -setup $test_period_cycles -from $tester_paths
 set_multicycle_path -hold [expr {$test_period_cycles - 1}] -from $tester_paths
 set_multicycle_path -setup $test_period_cycles -to [get_ports scan_out*]
 set_multicycle_path -hold [expr {$test_period_cycles - 1}] -to [get_ports scan_out*]
+# the crossing bound between the two clocks would otherwise hold scan_en's paths into the clk_fabric chain and its
+# clock gate to one sample period measured from the sample clock's mean arrival, so they get the test period too
+set_max_delay -ignore_clock_latency [expr {$test_period_cycles * $sample_period}] -from $tester_paths \
+  -to [get_clocks clk_fabric]

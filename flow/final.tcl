@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 
-open_corner_stage $build_dir/9_detail_route.odb $report_corners
+open_corner_stage $build_dir/9_eco.odb $report_corners
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
