@@ -13,7 +13,7 @@ module dcr_adc_capture
   output logic                                mix_trig
 );
 
-  // the mixers take their samples three edges before their outputs
+  // stage counts
   localparam int MIXER_LATENCY = 3;
   localparam int SAMPLE_STAGES = FRONT_LATENCY - MIXER_LATENCY;
   localparam int FLAG_STAGES = FRONT_LATENCY;
@@ -45,8 +45,8 @@ module dcr_adc_capture
   );
 
   // port registers
-  // These stay on the ungated clock because word 0 is sampled on the edge at which run rises, while the idle gate is
-  // still closed.
+  // keep these on the ungated clock, because word 0 is sampled on the edge at which run rises while the idle gate
+  // is still closed
   always_ff @(posedge clk) begin
     port_data <= adc_data;
     port_trig <= adc_trig;

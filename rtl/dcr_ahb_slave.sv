@@ -44,7 +44,7 @@ module dcr_ahb_slave
   logic [8:0]  pending_addr;
   logic        pending_write;
 
-  // status bits from the sample domain
+  // sample-domain status bits
   dcr_sync #(
     .WIDTH (2)
   ) status_sync_stage (
@@ -78,8 +78,6 @@ module dcr_ahb_slave
   end
 
   // transfer state
-  // An ERROR takes two cycles: hreadyout low with hresp high, then both high. A sample-domain access holds
-  // hreadyout low until the request channel answers.
   always_ff @(posedge clk_fabric) begin
     if (!rst_fabric_n) begin
       pending <= 1'b0;
@@ -116,7 +114,7 @@ module dcr_ahb_slave
     end
   end
 
-  // address phase of a sample-domain access
+  // sample access address phase
   always_ff @(posedge clk_fabric) begin
     if (accept && hreadyout && !pending) begin
       pending_addr <= word[8:0];
@@ -124,7 +122,7 @@ module dcr_ahb_slave
     end
   end
 
-  // write data is on hwdata for the whole data phase
+  // request to the sample domain
   assign access_start = pending;
   assign access_addr = pending_addr;
   assign access_write = pending_write;

@@ -113,8 +113,7 @@ module dcr_chirp
   assign next_freq = operand_b + rate_times4;
 
   // chirp state
-  // The start values are loaded on the edge before the trigger's word, so that no multiplexer sits in front of the
-  // adders.
+  // load the start values on the edge before the trigger's word to keep multiplexers out of the adder path
   always_ff @(posedge gclk) begin
     if (rst || !run) begin
       phase_state <= '0;
@@ -131,8 +130,8 @@ module dcr_chirp
   end
 
   // lane sums below bit 30
-  // Only bits 47:30 of a lane phase are used, so the low 30 bits are reduced to their carries here and the high bits
-  // are added in the next cycle.
+  // reduce the low 30 bits to their carries here and add the high bits a cycle later, since only bits 47:30 of a
+  // lane phase are used
   assign a_low = operand_a & LOW_MASK;
   assign b_low = operand_b & LOW_MASK;
   assign c_low = operand_c & LOW_MASK;

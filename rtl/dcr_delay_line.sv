@@ -90,9 +90,9 @@ module dcr_delay_line
   end
 
   // access schedule
-  // accesses 0 and 1 write words 2c and 2c+1 of the incoming frame. read accesses 2t+2 and 2t+3 feed
-  // port pair t, newer frame first: words 31-2c and 2c, then 30-2c and 2c+1 of each frame pair, and
-  // words 31-c and c of the middle frame when the tap count is odd
+  // accesses 0 and 1 write words 2c and 2c+1 of the incoming frame. read accesses 2t+2 and 2t+3 feed port pair t,
+  // newer frame first, with words 31-2c and 2c, then 30-2c and 2c+1 of each frame pair, and words 31-c and c of the
+  // middle frame when the tap count is odd
   function automatic int offset_of(input int a);
     if (a < 2) begin
       return 0;
@@ -213,7 +213,7 @@ module dcr_delay_line
       end
     end
 
-    // no bank takes two accesses in one cycle
+    // one access per bank
     single_access: assert property (
       @(posedge clk) disable iff (clear)
       (hit & (hit - 1'b1)) == '0
@@ -245,7 +245,7 @@ module dcr_delay_line
     assign bank_rdata[b] = rdata;
   end
 
-  // read control, aligned with the read registers
+  // read control pipeline
   logic                 pins_valid;
   logic                 pins_marker;
   logic [3:0]           pins_word;
@@ -279,7 +279,7 @@ module dcr_delay_line
     read_word <= macro_word;
   end
 
-  // the coefficient read runs one cycle ahead, for the coefficient register beside the multipliers
+  // coefficient read, one cycle ahead
   assign coef_read = macro_valid;
   assign coef_word = macro_word;
 
@@ -310,8 +310,8 @@ module dcr_delay_line
   end
 
   // pre-adder operands
-  // port pair t gives lanes 2t and 2t+1: the later sample of the newer word meets the earlier sample of
-  // the older word, and the earlier meets the later
+  // port pair t gives lanes 2t and 2t+1, where the later sample of the newer word meets the earlier sample of the
+  // older word and the earlier meets the later
   for (genvar t = 0; t < TAPS_PER_BRANCH; t++) begin : pair
     always_ff @(posedge gated_clk) begin
       tap_newer[2*t] <= port_word[2*t][WORD_BITS-1:2*MIX_BITS];

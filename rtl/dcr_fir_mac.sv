@@ -57,8 +57,8 @@ module dcr_fir_mac
   assign clear = rst | ~run;
 
   // coefficient banks
-  // the register port owns the bank pins while run is low. write data needs no multiplexer, since the
-  // filter never writes
+  // the register port owns the bank pins while run is low. write data needs no multiplexer because the filter
+  // never writes
   for (genvar j = 0; j < NUM_COEF_BANKS; j++) begin : coef_bank
     logic       ce;
     logic       we;
@@ -188,8 +188,8 @@ module dcr_fir_mac
   end
 
   // coefficient lanes
-  // lane k of the read words is the coefficient of operand lane k. the middle bank of an odd tap count
-  // fills only its lanes 0 and 1, which are the last two operand lanes
+  // lane k of the read words is the coefficient of operand lane k. the middle bank of an odd tap count fills only
+  // its lanes 0 and 1, which are the last two operand lanes
   logic [NUM_COEF_BANKS*4-1:0][COEF_BITS-1:0] coef_lane;
   logic [PRODUCTS-1:0][PRODUCT_BITS-1:0]      product_i;
   logic [PRODUCTS-1:0][PRODUCT_BITS-1:0]      product_q;
@@ -213,16 +213,12 @@ module dcr_fir_mac
       sum_q <= pre_add(tap_newer[k][2*MIX_BITS-1:MIX_BITS], tap_older[k][2*MIX_BITS-1:MIX_BITS]);
     end
 
-    // coefficient register
-    // the read registers stand beside the banks, so the coefficient is registered again next to its
-    // multipliers, in step with the pre-add
+    // coefficient register beside the multipliers
     always_ff @(posedge gated_clk) begin
       coef <= coef_lane[k];
     end
 
     // multiplier, first stage
-    // the 17 x 16 product is split on the coefficient into a signed high byte and an unsigned low
-    // byte, and the two partial products meet in the second stage
     always_ff @(posedge gated_clk) begin
       part_high_i <= multiply_high(sum_i, coef[COEF_BITS-1:8]);
       part_low_i <= multiply_low(sum_i, coef[7:0]);
@@ -260,8 +256,7 @@ module dcr_fir_mac
     tree_q <= tree_sum_q;
   end
 
-  // accumulators
-  // wrapping modulo 2^40, restarted on the first cycle of each output
+  // accumulators, wrapping modulo 2^40
   always_ff @(posedge gated_clk) begin
     if (tree_valid) begin
       if (tree_first) begin

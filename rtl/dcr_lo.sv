@@ -82,15 +82,17 @@ module dcr_lo
       quadrant_delay[k] <= quadrant_delay[k-1];
   end
 
-  // fine offset scale, aligned with the table read
+  // fine offset scale
+  // 101 is 2pi/1024 scaled by 2^14, and the shift by 22 in the correction removes that scale and the 2^8 of the
+  // fine offset
   always_ff @(posedge gclk) begin
     scaled_offset <= fine_offset * 101;
     scaled_offset_delayed <= scaled_offset;
   end
 
   // table macro
-  // The macro and its input multiplexer run on the ungated clock because the register port loads and reads the table
-  // while the idle gate is closed.
+  // keep the macro and its input multiplexer on the ungated clock, because the register port loads and reads the
+  // table while the idle gate is closed
   assign ram_ce = run ? 1'b1 : tab_ce;
   assign ram_we = run ? 1'b0 : tab_we;
   assign ram_addr = run ? table_index : tab_addr;
@@ -106,7 +108,7 @@ module dcr_lo
 
   assign tab_rdata = ram_rdata;
 
-  // correction products, split at bit 8 of the table value
+  // correction products, split at bit 8
   assign table_cos = ram_rdata[31:16];
   assign table_sin = ram_rdata[15:0];
   assign cos_high = table_cos[15:8];

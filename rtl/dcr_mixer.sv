@@ -56,7 +56,7 @@ module dcr_mixer
     .gclk    (gclk)
   );
 
-  // partial products, split at bit 6 of the sample
+  // partial products, split at bit 6
   assign sample_high = sample[SAMPLE_BITS-1:HALF_BITS];
   assign sample_low = {1'b0, sample[HALF_BITS-1:0]};
 

@@ -66,8 +66,8 @@ module dcr_output
   end
 
   // shift
-  // the value keeps one bit below the shift point, so the rounding step adds one and drops that bit.
-  // with a shift of zero the extra bit is zero and the sum truncates back to the input
+  // the value keeps one bit below the shift point, and the rounding step adds one and drops that bit. with a shift
+  // of zero the extra bit is zero and the sum truncates back to the input
   function automatic logic [SCALED_BITS-1:0] scale(
     input logic [ACC_BITS-1:0] value,
     input logic [4:0]          shift

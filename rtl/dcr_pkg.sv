@@ -9,7 +9,7 @@ package dcr_pkg;
   localparam int NUM_COEF_BANKS = (TAPS_PER_BRANCH + 1) / 2;
   localparam int FIRST_OUTPUT = TAPS_PER_BRANCH - 1;
 
-  // latencies in clk_sample edges, counted from the edge that samples a word at the pins
+  // latencies from the pin sampling edge
   localparam int FRONT_LATENCY = 12;
   localparam int OUTPUT_LATENCY = 40;
 

@@ -37,7 +37,6 @@ module dcr_registers
   logic       run_start;
 
   // decode
-  // The slave forwards only mapped words, so the register window is the words below the coefficients.
   assign index = request_addr[3:0];
   assign register_done = serve & (request_addr[8:6] == 3'd0);
   assign write_idle_only = (index != CTRL) & (index != LO_LANE);

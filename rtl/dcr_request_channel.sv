@@ -34,7 +34,7 @@ module dcr_request_channel (
   logic [31:0] response_rdata;
 
   // fabric side
-  // The sample-in-reset status comes from the pin, so a stopped sample clock still ends a waiting request.
+  // take the sample-in-reset status from the pin, so that a stopped sample clock still ends a waiting request
   dcr_sync sample_reset_sync (
     .clk (clk_fabric),
     .d   (rst_sample_n),
@@ -63,8 +63,8 @@ module dcr_request_channel (
   end
 
   // request fields
-  // These have no reset and load only when the handshake is idle, so a reset of either side never changes them
-  // while the sample side may still read them.
+  // no reset, and loaded only while the handshake is idle, so that a reset of either side cannot change them while
+  // the sample side may still read them
   always_ff @(posedge clk_fabric) begin
     if (rst_fabric_n && launch) begin
       request_addr <= access_addr;
@@ -94,7 +94,7 @@ module dcr_request_channel (
     end
   end
 
-  // An access whose request has gone finishes without raising the acknowledge.
+  // an access whose request has gone finishes without raising the acknowledge
   always_ff @(posedge clk_sample) begin
     if (rst) begin
       acknowledge <= 1'b0;

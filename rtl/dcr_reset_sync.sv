@@ -14,7 +14,7 @@ module dcr_reset_sync (
     second_stage <= first_stage;
   end
 
-  // scan capture drives the reset from the pin
+  // bypass in test mode
   assign rst_out = test_mode ? ~rst_n_in : ~second_stage;
 
 endmodule

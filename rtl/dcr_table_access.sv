@@ -46,8 +46,8 @@ module dcr_table_access
   logic [COEF_BITS-1:0]              coef_value;
 
   // decode
-  // The slave forwards only mapped words: LO table words have address bit 8 set, coefficient words lie between the
-  // register window and the table.
+  // the slave forwards only mapped words. LO table words have address bit 8 set, and coefficient words lie between
+  // the register window and the table
   assign table_select = serve & request_addr[8];
   assign coef_select = serve & ~request_addr[8] & (request_addr[7:6] != 2'd0);
   assign table_error = (table_select | coef_select) & run;
@@ -56,8 +56,8 @@ module dcr_table_access
   assign table_write = table_start & request_write;
 
   // coefficient position
-  // Bank p holds h[64p + 4c + l] in lane l of word c. The middle bank of an odd size holds two per word and zero in
-  // lanes 2 and 3, which a write of that bank clears.
+  // bank p holds h[64p + 4c + l] in lane l of word c. the middle bank of an odd size holds two per word and zero in
+  // lanes 2 and 3, which a write of that bank clears
   assign bank = request_addr[7:6] - 2'd1;
 
   if (TAPS_PER_BRANCH % 2 == 1) begin : odd_size
@@ -73,8 +73,7 @@ module dcr_table_access
     assign keep = 4'b1111;
   end
 
-  // read wait
-  // Read data is in the wrapper's read register in the third cycle after the request is served.
+  // read wait, three cycles after serve
   always_ff @(posedge clk) begin
     if (rst) begin
       read_stage <= '0;
@@ -130,7 +129,7 @@ module dcr_table_access
     end
   end
 
-  // The new value waits in every lane of the write data during the read half, which ignores it.
+  // the new value waits in every lane of the write data during the read half, which ignores it
   always_ff @(posedge clk) begin
     if (coef_start) begin
       coef_addr <= word;
