@@ -11,11 +11,8 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_place
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
-proc extract_and_read {spef corners} {
-  global extraction_rules
-  define_process_corner -ext_model_index 0 rules
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $spef
+proc extract_and_read {database spef corners} {
+  exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit flow/extract.tcl >@stdout 2>@1
   foreach corner [dict keys $corners] {
     read_spef -corner $corner $spef
   }
@@ -51,7 +48,7 @@ proc net_signatures {} {
   return $signatures
 }
 
-extract_and_read $build_dir/9_eco_before.spef $repair_corners
+extract_and_read $build_dir/9_detail_route.odb $build_dir/9_eco_before.spef $repair_corners
 report_to 9_eco_before.txt {
   report_corner_slack "routed, extracted, before the ECO" $repair_corners
   puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
@@ -61,6 +58,7 @@ set found [violations $repair_corners]
 if {$found == 0} {
   puts "nothing to mend"
   write_file $report_dir/9_eco_changes.txt "no violations after extraction; the database passes unchanged\n"
+  write_db $build_dir/9_eco.odb
 } else {
   remove_fillers
   set before [net_signatures]
@@ -117,11 +115,11 @@ if {$found == 0} {
   global_connect
   check_antennas -report_file $report_dir/9_eco_antennas.txt
 
-  extract_and_read $build_dir/9_eco_after.spef $repair_corners
+  write_db $build_dir/9_eco.odb
+  extract_and_read $build_dir/9_eco.odb $build_dir/9_eco_after.spef $repair_corners
   report_to 9_eco_after.txt {
     report_corner_slack "routed, extracted, after the ECO" $repair_corners
     puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
     puts [read_file $report_dir/9_eco_changes.txt]
   }
 }
-write_db $build_dir/9_eco.odb
