@@ -3,7 +3,7 @@ source flow/corners.tcl
 
 # the last timing and electrical violations are mended on the routed database: extract, repair with the extracted
 # parasitics at the slow and fast corners, move only new and resized cells, reroute the nets whose pins changed,
-# and fill again. a database without violations passes through unchanged.
+# and fill again, for at most eco_rounds rounds. a database without violations passes through unchanged.
 open_corner_stage $build_dir/9_detail_route.odb $repair_corners
 set ::clock_tree_built 1
 read_constraints
@@ -11,8 +11,11 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_place
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
+# placement estimates first, so that the nets that repair changes get estimates rather than no wire at all, then the
+# extracted parasitics over them for every net as routed
 proc extract_and_read {database spef corners} {
   exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit flow/extract.tcl >@stdout 2>@1
+  estimate_parasitics -placement
   foreach corner [dict keys $corners] {
     read_spef -corner $corner $spef
   }
@@ -48,18 +51,14 @@ proc net_signatures {} {
   return $signatures
 }
 
-extract_and_read $build_dir/9_detail_route.odb $build_dir/9_eco_before.spef $repair_corners
+extract_and_read $build_dir/9_detail_route.odb $build_dir/9_eco_0.spef $repair_corners
 report_to 9_eco_before.txt {
   report_corner_slack "routed, extracted, before the ECO" $repair_corners
   puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 }
 
-set found [violations $repair_corners]
-if {$found == 0} {
-  puts "nothing to mend"
-  write_file $report_dir/9_eco_changes.txt "no violations after extraction; the database passes unchanged\n"
-  write_db $build_dir/9_eco.odb
-} else {
+set changes {}
+for {set round 1} {$round <= $eco_rounds && [violations $repair_corners] > 0} {incr round} {
   remove_fillers
   set before [net_signatures]
   set placed_before [dict create]
@@ -105,8 +104,8 @@ if {$found == 0} {
     }
   }
   set added [expr {[llength [$block getInsts]] - [dict size $placed_before]}]
-  write_file $report_dir/9_eco_changes.txt \
-    "instances added $added\ninstances held in place $locked\nnets rerouted [llength $changed]\n[join $changed \n]\n"
+  lappend changes "round $round: instances added $added, held in place $locked, nets rerouted [llength $changed]"
+  write_file $report_dir/9_eco_nets_$round.txt "[join $changed \n]\n"
   global_route -end_incremental -congestion_report_file $report_dir/9_eco_congestion.rpt
   repair_antennas -iterations $antenna_iterations
   detailed_route -output_drc $report_dir/9_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
@@ -116,10 +115,17 @@ if {$found == 0} {
   check_antennas -report_file $report_dir/9_eco_antennas.txt
 
   write_db $build_dir/9_eco.odb
-  extract_and_read $build_dir/9_eco.odb $build_dir/9_eco_after.spef $repair_corners
-  report_to 9_eco_after.txt {
-    report_corner_slack "routed, extracted, after the ECO" $repair_corners
+  extract_and_read $build_dir/9_eco.odb $build_dir/9_eco_$round.spef $repair_corners
+  report_to 9_eco_round_$round.txt {
+    report_corner_slack "routed, extracted, after round $round" $repair_corners
     puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
-    puts [read_file $report_dir/9_eco_changes.txt]
+    puts [lindex $changes end]
   }
 }
+
+if {[llength $changes] == 0} {
+  puts "nothing to mend"
+  lappend changes "no violations after extraction; the database passes unchanged"
+  write_db $build_dir/9_eco.odb
+}
+write_file $report_dir/9_eco_changes.txt "[join $changes \n]\n"

@@ -146,6 +146,7 @@ set fill_cells {
 }
 
 # final
+set eco_rounds 2
 set extraction_rules $platform_dir/rcx_patterns.rules
 set stream_technology $platform_dir/KLayout/asap7.lyt
 set cell_streams [list \
