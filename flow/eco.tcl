@@ -11,11 +11,8 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_place
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
-# placement estimates first, so that the nets that repair changes get estimates rather than no wire at all, then the
-# extracted parasitics over them for every net as routed
 proc extract_and_read {database spef corners} {
   exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit flow/extract.tcl >@stdout 2>@1
-  estimate_parasitics -placement
   foreach corner [dict keys $corners] {
     read_spef -corner $corner $spef
   }

@@ -115,6 +115,11 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "IDLE and BUSY transfers get the same zero-wait OKAY, so only htrans[1] is read"
 
+# registers that synthesis replaced
+[[retimed]]
+registers = ["table_access.coef_keep*"]
+reason = "every load of coef_keep gives lanes 0 and 1 a one, so synthesis ties those bits high; the register has no reset and is loaded on every coefficient access before the merge reads it"
+
 # scan is stitched in the layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
