@@ -53,6 +53,17 @@ def without_timing(body):
     return body.replace("\nendmodule", "\n" + assigns + "endmodule")
 
 
+# a flop or latch drives its output 5 ps after its clock, since in a zero-delay run a register behind more clock
+# buffers than its neighbour would otherwise take the neighbour's new value in the same edge
+def clock_to_output(body):
+    if not re.search(r"\baltos_(dff|latch)", body):
+        return body
+    delayed, count = re.subn(r"^(\s*)buf \((Q|QN)\b", r"\1buf #0.005 (\2", body, flags=re.MULTILINE)
+    if count == 0:
+        raise SystemExit("a register model drives no Q or QN through a buffer")
+    return delayed
+
+
 def write_cell_models(masters, path):
     modules, primitives = platform_modules()
     parts = ["`timescale 1ns/1ps\n"]
@@ -73,7 +84,7 @@ def write_cell_models(masters, path):
                          f"  clock_gate_cell gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));\nendmodule\n")
         elif base in modules:
             text = modules[base].replace(f"module {base}_ASAP7_75t_R", f"module {master}", 1)
-            parts.append(without_timing(text) + "\n")
+            parts.append(clock_to_output(without_timing(text)) + "\n")
         else:
             raise SystemExit(f"no model for {master}")
     Path(path).write_text("\n".join(parts))
