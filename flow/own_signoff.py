@@ -67,9 +67,10 @@ for key, target, what in selected:
         if verdict == "OPEN":
             summary.append(f"        [open: {pending[key]}]")
 
-# a pending key that names no own check is a stale entry
+# a pending key that names no own check is a stale entry; limits_* keys stand for locked limits that misstate the
+# requirements
 stale = sorted(key for key in pending if ":" not in key and key not in {check[0] for check in CHECKS}
-               and key not in ("limits_cells",))
+               and not key.startswith("limits_"))
 for key in stale:
     summary.append(f"note  pending key {key} names no own check")
 

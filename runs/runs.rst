@@ -89,3 +89,33 @@ typical-only views and are estimates.
      - 0 router markers
      - 11,040 before fill
      - First route
+   * - sign-off on the routed trial (RTL of c106b6b)
+     - c106b6b
+     - sign-off, layout, timing and decks
+     - +3.6
+     - 0
+     - -16.6 FF, -20.0 SS shift
+     - 0
+     - 1 (M3 corner spacing)
+     - 10,920
+     - Sign-off on the routed trial
+   * - tester ports, stopped in global route
+     - 1761a3c
+     - clock tree
+     - -191.4
+     - -17,893
+     - +8.3
+     - not run
+     - not run
+     - 
+     - Tester ports and the crossing bound
+   * - first whole sign-off run
+     - a4e7fce with 0804d98's ECO extraction
+     - sign-off
+     - -8.1
+     - -8.2
+     - +6.2 FF
+     - 0
+     - 0
+     - 10,883
+     - First whole sign-off run
