@@ -380,8 +380,26 @@ cells at T = 3. The multipliers and adder trees take about twice the cells
 that an area mapping gives, which the timing needs. At T = 3 the macros take
 5,738 um2 (twelve of 361.2 um2 and four of 351.1 um2). With the scan flops and
 the hold-buffer allowance, cells and macros need a core of 31,017 um2 at the
-starting utilization of 52%. The core is 222.8 x 139.3 um (1.60:1), inside a
-margin of 1.08 um. This outline is fixed at RTL freeze.
+starting utilization of 52%. The outline, fixed at RTL freeze, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core
+     - 222.804
+     - 139.32
+     - 31,041
+   * - Die
+     - 224.964
+     - 141.48
+     - 31,828
+
+The core is 1.60:1 inside a margin of 1.08 um. Its height is a whole number
+of rows that puts the north macros' pins on M4 tracks.
 
 Macros are placed only at R0, R180, MX or MY. ASAP7 is a FinFET process with
 one fin and gate direction, so a real SRAM turned by 90 degrees cannot be
@@ -459,3 +477,13 @@ repeated with placed slow-corner timing before the ECO is taken.
 
 The base layout keeps lower placement density around the chirp generator and
 no spare gates.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 89db4f8. Its code has not changed since commit
+0b36e62, and 89db4f8 changed comments only (the synthesized netlist is
+byte-identical). A functional change after freeze is made as an ECO on the
+routed database, with its RTL change kept as a patch that the ECO's flow
+applies to a copy, so that the frozen RTL and scripts still rebuild the base
+database.
