@@ -51,9 +51,9 @@ report_to final_area.txt {
   report_cell_usage
 }
 
-# layout picture: cells by unit, supply straps left out
+# layout picture: cells by unit, supply straps and fill left out
 save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option [list "Misc/Module view" true] \
-  $report_dir/final_full.png
+  -display_option [list "Instances/Physical/Fill cell" false] $report_dir/final_full.png
 exec klayout -zz -rd source=$report_dir/final_full.png -rd target=$report_dir/final.png \
   -r flow/shrink_image.py 2>@1

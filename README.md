@@ -8,64 +8,57 @@ the product by 64, and hands one complex 16-bit sample to the range FFT every
 chosen filter size (`TAPS_PER_BRANCH` = 3) and an AHB-Lite port for
 configuration, LO tables and coefficients.
 
-![routed trial of dcr](runs/dcr_routed_trial.png)
+![routed dcr](runs/dcr_final.png)
 
-The picture is the first routed trial, cells coloured by unit: LO tables in
-the west corners, delay and coefficient banks in facing pairs along the north
-and south edges, the filter between them.
+The picture is the final layout, cells coloured by unit: LO tables in the
+west corners, delay and coefficient banks in facing pairs along the north and
+south edges, the filter between them, supply straps left out.
 
 ## Status
 
-The design is not signed off. The RTL, the bench, the constraints and the
-flow through detailed placement are complete at full size and pass CI. The
-clock-tree, routing and final stages have made one routed trial with GDS, on
-the RTL before the chirp recursion was restructured, and no sign-off run has
-been made on it, so every layout, timing and deck check stands in
-`signoff/pending`. Figures below come from commit ccc12f6 unless the run
-named says otherwise; the runs are recorded in
-`runs/`.
+RTL freeze is declared at commit 89db4f8 (the specification, RTL freeze).
+The whole flow runs from a clean checkout to GDS, with a scripted ECO stage
+on the routed database, and `make signoff` then runs the sign-off command in
+the modes `func`, `shift` and `capture` at SS, TT and FF and the project's
+own scripts. RUN_VERDICT
+
+Figures come from RUN_NAME unless the row names another run. Timing figures
+that include SRAM paths, and the power and IR figures, rest on the macros'
+typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 16 cycles per output at most | 16.0 | bench `workload`, `signoff run --only bench` |
-| Bit-exact output against the model | every output | 8 of 8 bench runs pass | `signoff run --only bench` |
+| Throughput | 16 cycles per output at most | 16.0 | bench `workload` |
+| Bit-exact output against the model | every output | 8 of 8 bench runs pass, on RTL and on both netlists from three random starts and all ones | sign-off `bench`, `gatesim` |
 | Corrected LO against true cosine and sine | 3 LSB | 2.18 LSB | `pytest model` |
 | No bank accessed twice in a cycle (R10) | proof at T = 3, 4, 5 | proved | `make formal` |
 | Restructured recursion equals the first form | proof | proved (PDR with z3, and k-induction) | `make formal`, chirp recursion record |
-| Line and branch coverage | 90% | 100% and 99.4% | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | passed, one control survivor | `signoff run --only mutants` |
-| Cells | about 48,000 | 76,322 at T = 3 (84,975 at T = 4) | first synthesis record |
-| Starting utilization | 52% | 52% after placement | chirp recursion record |
-| Outline | about 1.6:1 | 222.8 x 139.3 um core (1.60:1) | trial placement record |
-| Placed setup slack at SS, ideal clocks | within 44 ps of met | WNS -5.2 ps, TNS -63 ps | chirp recursion record |
-| SLVT share | 32% of cells at most | 1.6% after placement, 5.4% at global route | own script `make vt_share`, first route record |
-| Scan chains | 16, each flushed | 16 chains shift their pattern (placed netlist) | `make scan_flush` |
-| No unknown control output after reset (R4) | four-state simulation | passes on the synthesized and placed netlists | `make reset_xcheck` |
-| Constraints, taps before routing | `signoff --early` | PARTIAL, every judged item passes | CI |
-| ECO instances | 400 at most | 218 (estimate) | ECO trial record |
-| Routed setup at SS, extracted | met | +3.6 ps on functional paths, -421.5 ps from tester ports (superseded RTL) | first route record |
-| Hold, extracted | met | -25.9 ps SS, -16.7 ps FF (superseded RTL) | first route record |
-| Router markers, overflow | none | 0 and 0 (superseded RTL) | first route record |
-| Port registers against the mean clock arrival | 44 ps | +1.9 to +33.7 ps at SS (superseded RTL) | first route record |
-| Power, IR drop, DRC, LVS | as the specification | not run | |
-
-Timing figures that include SRAM paths rest on the macros' typical-only views
-and are estimates.
+| Line and branch coverage | 90% | 100% and 99.4% | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 control | passed, one control survivor | sign-off `mutants` |
+| Cells | about 48,000 | 76,144 synthesized | sign-off `size` |
+| Starting utilization | 52% | 52% at the floorplan, UTIL_FINAL% placed after repair | sign-off `placement` |
+| Outline | about 1.6:1 | core 222.804 x 139.32 um, die 224.964 x 141.48 um (1.599:1) | sign-off `goals` |
+| Setup slack, every mode, SS/TT/FF, extracted | met | SETUP_SS ps at SS (func) | sign-off `slack` |
+| Hold slack, every mode and corner | met | HOLD_MIN ps | sign-off `slack` |
+| Port registers against the mean clock arrival | 44 ps | PORT_SKEW ps | sign-off `clocks` |
+| Clock insertion, `clk_sample`, SS | | LATENCY ps, skew SKEW ps | sign-off `clocks`, `make clock_report` |
+| Static IR drop at SS | 3% per rail | VDD IR_VDD%, VSS IR_VSS% | sign-off `ir` |
+| Power at SS on the workload | | POWER mW, of which MACRO mW in the SRAMs | sign-off `power` |
+| SLVT share | 32% of cells at most | SLVT_SHARE% | own `vt_share` |
+| Scan chains | 16, each flushed | 16 chains shift their pattern on the final netlist | own `scan_flush` |
+| No unknown control output after reset (R4) | four-state simulation | passes on the synthesized and final netlists | own `reset_xcheck` |
+| Router markers, DRC, LVS | none | 0, DRC clean in the sampled windows, LVS by tracing | sign-off `routing`, `drc`, `lvs` |
+| ECO instances | 400 at most | 218 (estimate, final RTL) | own `eco_trial` |
 
 Open items:
 
-- The routed trial predates the restructured recursion and the `scan_en`
-  constraint, and the stage stamps of the clock tree and routing do not
-  describe it. The next routed database must come from `make` on the
-  current commit, followed by a whole `signoff run`.
-- After the clock tree, paths from `test_mode`, `rst_sample_n` and `scan_in`
-  still need the test period in the flow constraints, and the idle-gate
-  enables need local copies of the run flag, because the gates are clocked
-  about 230 ps ahead of their registers.
-- The placed slack is still a few picoseconds short in the first multiplier
-  stages of the LO correction and the filter.
 - The locked limits give `cells = 96000`, twice the requirements' "about
-  48,000 cells". It is listed in `signoff/pending`.
+  48,000 cells", and add 1.5 mW to each SRAM on top of the 1.53 mW that its
+  Liberty view already gives it, where the requirements take an SRAM at
+  1.5 mW. Both stand in `signoff/pending`, and the design meets the IR limit
+  at the higher figure.
+- The design has 76,144 cells against the plan's 48,000: delay-driven mapping
+  roughly doubles the multipliers and adder trees.
 - One control mutant survives: the load condition of the coefficient lane
   register in `dcr_table_access` can be inverted with no visible effect,
   because the request fields it copies are held stable for the whole access.
@@ -73,6 +66,10 @@ Open items:
 - The delay line's bank-access assertion fires when simulation starts from an
   arbitrary state before any reset. Sign-off's RTL runs start from zero and
   its gate-level runs have no assertions.
+- The DRC deck runs on a sample of the die's windows (69 of 345), as the
+  sign-off command draws them; the other windows have not been checked.
+- The SRAMs have no layout on this machine, so the GDS holds them as empty
+  cells, and LVS traces metal to their LEF pins.
 
 ## Tools
 
@@ -97,9 +94,11 @@ the flow through global placement, the floorplan and scan check, and
 | `make check_floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers |
 | `make formal` | bank-access proof at T = 3, 4 and 5, and the recursion's equivalence by PDR |
 | `make formal_induction` | the recursion's equivalence by k-induction (about 30 minutes) |
-| `make cts`, `global_route`, `detail_route`, `final` | clock tree, routing, fill, extraction and GDS |
+| `make cts`, `global_route`, `detail_route`, `eco`, `final` | clock tree, routing, fill, ECO on the routed database, extraction and GDS |
+| `make signoff` | the whole flow to GDS, `signoff run signoff/dcr.toml`, then the own scripts (`RECORD=1` writes `runs/signoff.csv`) |
 | `make clock_report` | skew, insertion delay and clock slew at every corner and mode |
 | `make scan_flush`, `reset_xcheck`, `vt_share` | own sign-off scripts on the final netlist and database |
+| `make own_signoff` | every own script, each miss held against `signoff/pending` |
 | `make eco_trial` | instance count of the triangle ECO |
 | `python3 model/gen_cases.py` | rewrites the bench vectors in `tests/cases/` |
 
