@@ -119,3 +119,13 @@ typical-only views and are estimates.
      - 0
      - 10,883
      - First whole sign-off run
+   * - denser grid, ECO rounds
+     - 2982c90
+     - sign-off (27 passed, IR row left in the pending list)
+     - +8.7
+     - 0
+     - +5.3 FF
+     - 0
+     - 0
+     - 10,881
+     - Denser grid and ECO rounds

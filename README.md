@@ -16,7 +16,7 @@ south edges, the filter between them, supply straps left out.
 
 ## Status
 
-RTL freeze is declared at commit 89db4f8 (the specification, RTL freeze).
+RTL freeze is declared at commit 89db4f8 (Trumpeter-DCR specification, section RTL freeze).
 The whole flow runs from a clean checkout to GDS, with a scripted ECO stage
 on the routed database, and `make signoff` then runs the sign-off command in
 the modes `func`, `shift` and `capture` at SS, TT and FF and the project's
