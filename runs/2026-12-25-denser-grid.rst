@@ -33,7 +33,8 @@ rail on a 10.8 um pitch, M8 and M9 on 5.4 um; bump sources along each pad.
      - 4.5
 
 The extracted database missed hold by 3.8 ps at SS and 6.5 ps at FF. One ECO
-round added 316 instances and rerouted 631 nets, and the next extraction
+round added 316 instances, all hold buffers by their names, and rerouted 631
+nets, and the next extraction
 found nothing left, so the second round did not run:
 
 .. code-block:: text

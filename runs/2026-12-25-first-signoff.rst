@@ -42,9 +42,9 @@ scripts.
 The router converged to 0 markers. At SS after extraction, before the ECO,
 setup was -30.1 ps and hold -1.4 ps, and hold at FF -6.6 ps over 348
 endpoints. The ECO stage resized five cells, swapped two pin pairs, added
-355 instances and rerouted 710 nets. The repair's messages account for 76 of
-the added instances (74 hold buffers and 2 slew buffers); the count of the
-rest has not been traced.
+355 instances and rerouted 710 nets. Comparing the instance names of the two
+databases gives 353 hold buffers (BUFx2) and the 2 slew buffers; the hold
+repair's own message (``Inserted 74 hold buffers``) counts fewer.
 
 .. code-block:: text
 
