@@ -79,7 +79,7 @@ still held a row for the IR check, which passed:
      - 124.6 mW
      - 124.6 mW
 
-The row is gone. A further run adds M7 straps on a 5.4 um pitch and is the
-one that the README's figures come from (the final run's record).
+The row is gone, and the final run repeats the sign-off on this database
+(the final run's record).
 
 The DRC deck ran on 69 of the die's 345 windows, as the command samples them.

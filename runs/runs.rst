@@ -129,3 +129,23 @@ typical-only views and are estimates.
      - 0
      - 10,881
      - Denser grid and ECO rounds
+   * - denser M7 straps
+     - 605db40
+     - sign-off (27 passed, setup missed)
+     - -1.5 (ADC port)
+     - -3.1
+     - +8.2
+     - 0
+     - 0
+     - 10,896
+     - Denser M7 straps
+   * - final run
+     - 753d478
+     - sign-off, SIGNOFF PASS
+     - +8.7
+     - 0
+     - +5.3 FF
+     - 0
+     - 0
+     - 10,881
+     - Final run

@@ -16,15 +16,19 @@ south edges, the filter between them, supply straps left out.
 
 ## Status
 
-RTL freeze is declared at commit 89db4f8 (Trumpeter-DCR specification, section RTL freeze).
-The whole flow runs from a clean checkout to GDS, with a scripted ECO stage
-on the routed database, and `make signoff` then runs the sign-off command in
-the modes `func`, `shift` and `capture` at SS, TT and FF and the project's
-own scripts. RUN_VERDICT
+The design is signed off: `make signoff` at commit 753d478 gave SIGNOFF PASS
+(28 checks passed, the rest not applicable) and every own script passed. Its
+database was built by `make signoff` in a clean clone that was resumed twice
+from the ECO stage after fixes to that stage, as the stage stamps allow (the
+denser grid's record). One uninterrupted run from a clean checkout, at commit
+605db40 with denser M7 straps, passed 27 checks and missed setup by 1.5 ps at
+an ADC port register, so the M7 change was taken back (the denser M7 record).
+RTL freeze is declared at commit 89db4f8 (Trumpeter-DCR specification,
+section RTL freeze).
 
-Figures come from RUN_NAME unless the row names another run. Timing figures
-that include SRAM paths, and the power and IR figures, rest on the macros'
-typical-only views and are estimates.
+Figures come from the final run unless the row names another run. Timing
+figures that include SRAM paths, and the power and IR figures, rest on the
+macros' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -34,17 +38,17 @@ typical-only views and are estimates.
 | No bank accessed twice in a cycle (R10) | proof at T = 3, 4, 5 | proved | `make formal` |
 | Restructured recursion equals the first form | proof | proved (PDR with z3, and k-induction) | `make formal`, chirp recursion record |
 | Line and branch coverage | 90% | 100% and 99.4% | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 control | passed, one control survivor | sign-off `mutants` |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 control | sign-off `mutants` |
 | Cells | about 48,000 | 76,144 synthesized | sign-off `size` |
-| Starting utilization | 52% | 52% at the floorplan, UTIL_FINAL% placed after repair | sign-off `placement` |
+| Starting utilization | 52% | 52% at the floorplan, 53.9% placed after repair | sign-off `placement` |
 | Outline | about 1.6:1 | core 222.804 x 139.32 um, die 224.964 x 141.48 um (1.599:1) | sign-off `goals` |
-| Setup slack, every mode, SS/TT/FF, extracted | met | SETUP_SS ps at SS (func) | sign-off `slack` |
-| Hold slack, every mode and corner | met | HOLD_MIN ps | sign-off `slack` |
-| Port registers against the mean clock arrival | 44 ps | PORT_SKEW ps | sign-off `clocks` |
-| Clock insertion, `clk_sample`, SS | | LATENCY ps, skew SKEW ps | sign-off `clocks`, `make clock_report` |
-| Static IR drop at SS | 3% per rail | VDD IR_VDD%, VSS IR_VSS% | sign-off `ir` |
-| Power at SS on the workload | | POWER mW, of which MACRO mW in the SRAMs | sign-off `power` |
-| SLVT share | 32% of cells at most | SLVT_SHARE% | own `vt_share` |
+| Setup slack, every mode, SS/TT/FF, extracted | met | +8.7 ps at SS (func) | sign-off `slack` |
+| Hold slack, every mode and corner | met | +5.3 at FF (worst of every mode and corner) ps | sign-off `slack` |
+| Port registers against the mean clock arrival | 44 ps | 40.1 ps | sign-off `clocks` |
+| Clock insertion, `clk_sample`, SS | | 381 ps, skew 74 (register arrivals, own clock report) ps | sign-off `clocks`, `make clock_report` |
+| Static IR drop at SS | 3% per rail | VDD 2.05%, VSS 1.65% | sign-off `ir` |
+| Power at SS on the workload | | 124.6 mW, of which 75.1 mW in the SRAMs | sign-off `power` |
+| SLVT share | 32% of cells at most | 4.7% | own `vt_share` |
 | Scan chains | 16, each flushed | 16 chains shift their pattern on the final netlist | own `scan_flush` |
 | No unknown control output after reset (R4) | four-state simulation | passes on the synthesized and final netlists | own `reset_xcheck` |
 | Router markers, DRC, LVS | none | 0, DRC clean in the sampled windows, LVS by tracing | sign-off `routing`, `drc`, `lvs` |
