@@ -435,8 +435,10 @@ on M5 and 0.16 um on M6.
 ``clk_fabric`` enters on the north edge and has a small tree of its own.
 
 The grid has M1 and M2 rails, M5 and M6 straps across the core and over the
-macros (whose supply pins are M4 stripes), and M7 straps. M8 and M9 carry the
-chip's mesh over the block, and the block's supply pins are on M9. Signals use
+macros (whose supply pins are M4 stripes), and M7 straps with one strap of
+each rail every 10.8 um. M8 and M9 carry the chip's mesh over the block, one
+1.6 um strap of each rail every 5.4 um, and the block's supply pins are on
+M9. Signals use
 M1 to M7 only. Static IR drop is judged at the slow corner from the workload's
 activity, with each SRAM at 1.5 mW (an estimate), fed from bumps on a 50 um
 pitch for each rail, VDD and VSS offset by half a pitch, each a 16 um pad on
@@ -472,8 +474,9 @@ With the operand multiplexers of the first landed form, the same ECO needed
 the one's complement of R0 in the operands and constant corrections of +1, +3,
 +6 and +4 in the lane and recursion adders, which are the tightest
 single-cycle paths. The trial synthesis of the ECO counts its added and
-rewired instances against the limit of 400 (``make eco_trial``), and is
-repeated with placed slow-corner timing before the ECO is taken.
+rewired instances against the limit of 400 (``make eco_trial``). On the
+frozen RTL it gives 218, an estimate. The trial is repeated with placed
+slow-corner timing before the ECO is taken.
 
 The base layout keeps lower placement density around the chirp generator and
 no spare gates.
