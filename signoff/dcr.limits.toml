@@ -11,7 +11,6 @@ top_supply_layer = "M9"
 
 [power]
 corner = "SS"
-macro_mw = { fakeram7_128x64 = 1.5, fakeram7_256x32 = 1.5 }
 
 [[timing.clock]]
 name = ["clk_sample"]
@@ -55,3 +54,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_output"
 max = 16.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 31820
+max = 31835
