@@ -5,9 +5,6 @@ source flow/corners.tcl
 # parasitics at the slow and fast corners, move only new and resized cells, reroute the nets whose pins changed,
 # and fill again, for at most eco_rounds rounds. a database without violations passes through unchanged.
 open_corner_stage $build_dir/9_detail_route.odb $repair_corners
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 set_dont_use $dont_use_place
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
@@ -48,7 +45,15 @@ proc net_signatures {} {
   return $signatures
 }
 
+# the constraints come after the parasitics, as sign-off reads them: the port references are chosen on the extracted
+# delays, and a load that the constraints set reaches the reduced nets only once they are read again
 extract_and_read $build_dir/9_detail_route.odb $build_dir/9_eco_0.spef $repair_corners
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+foreach corner [dict keys $repair_corners] {
+  read_spef -corner $corner $build_dir/9_eco_0.spef
+}
 report_to 9_eco_before.txt {
   report_corner_slack "routed, extracted, before the ECO" $repair_corners
   puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"

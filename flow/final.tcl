@@ -2,9 +2,6 @@ source flow/common.tcl
 source flow/corners.tcl
 
 open_corner_stage $build_dir/9_eco.odb $report_corners
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 
 # database and def first: extraction drops the router's patches
 write_db $build_dir/final.odb
@@ -25,6 +22,14 @@ foreach corner [dict keys $report_corners] {
   read_spef -corner $corner $build_dir/final.spef
 }
 
+# constraints after the parasitics and the parasitics again, as sign-off reads them
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+foreach corner [dict keys $report_corners] {
+  read_spef -corner $corner $build_dir/final.spef
+}
+
 report_to final_timing.txt {
   report_corner_slack "final, extracted" $report_corners
   report_timing_summary "final"
@@ -36,6 +41,8 @@ report_to final_clocks.txt {
   report_clock_trees $report_corners
   set excess [report_clock_arrival $port_register_ports $port_skew_fraction]
   puts [format "port register excess over the limit %.1f ps" $excess]
+  report_unit_clocks $clock_units $clock_unit_pairs
+  report_clock_slews "final"
 }
 report_to final_paths.txt {
   foreach corner [dict keys $report_corners] {

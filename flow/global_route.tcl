@@ -2,9 +2,6 @@ source flow/common.tcl
 source flow/corners.tcl
 
 open_corner_stage $build_dir/7_cts.odb $repair_corners
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 set_dont_use $dont_use_place
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
@@ -16,6 +13,12 @@ foreach {layer adjustment} $routing_adjustments {
 pin_access
 global_route -congestion_iterations $congestion_iterations \
   -congestion_report_file $report_dir/8_global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# constraints on the routed estimates, so that the port references are chosen on them
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_to 8_global_route_before_repair.txt {
   report_corner_slack "global route, before repair" $repair_corners
@@ -43,6 +46,8 @@ report_to 8_global_route_clocks.txt {
   report_clock_trees $repair_corners
   set excess [report_clock_arrival $port_register_ports $port_skew_fraction]
   puts [format "port register excess over the limit %.1f ps" $excess]
+  report_unit_clocks $clock_units $clock_unit_pairs
+  report_clock_slews "global route"
 }
 report_to 8_global_route_paths.txt {
   foreach corner [dict keys $repair_corners] {
