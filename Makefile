@@ -32,16 +32,16 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 # stage inputs: files, settings sections and values; a stage reruns when the content of one of them changes
 INPUTS_1_synth := flow/synth.tcl flow/liberty.tcl flow/clock_gate_map.v $(RTL_FILES)
-INPUTS_2_scan := flow/scan.tcl flow/scan_chains.tcl flow/liberty.tcl flow/common.tcl $(BUILD)/1_synth.v
-INPUTS_3_floorplan := flow/floorplan.tcl flow/liberty.tcl flow/common.tcl $(BUILD)/2_scan.odb
-INPUTS_4_pdn := flow/pdn.tcl flow/liberty.tcl flow/common.tcl $(BUILD)/3_floorplan.odb
-INPUTS_5_global_place := flow/global_place.tcl flow/scan_chains.tcl flow/liberty.tcl flow/common.tcl $(SDC_FILES) $(BUILD)/4_pdn.odb
-INPUTS_6_detail_place := flow/detail_place.tcl flow/shrink_image.py flow/liberty.tcl flow/common.tcl $(SDC_FILES) $(BUILD)/5_global_place.odb
-INPUTS_7_cts := flow/cts.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl $(SDC_FILES) $(BUILD)/6_detail_place.odb
-INPUTS_8_global_route := flow/global_route.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl $(SDC_FILES) $(BUILD)/7_cts.odb
-INPUTS_9_detail_route := flow/detail_route.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl $(SDC_FILES) $(BUILD)/8_global_route.odb
-INPUTS_9_eco := flow/eco.tcl flow/extract.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl $(SDC_FILES) $(BUILD)/9_detail_route.odb
-INPUTS_10_final := flow/final.tcl flow/stream.py flow/shrink_image.py flow/corners.tcl flow/liberty.tcl flow/common.tcl $(SDC_FILES) \
+INPUTS_2_scan := flow/scan.tcl flow/scan_chains.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl $(BUILD)/1_synth.v
+INPUTS_3_floorplan := flow/floorplan.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl $(BUILD)/2_scan.odb
+INPUTS_4_pdn := flow/pdn.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl $(BUILD)/3_floorplan.odb
+INPUTS_5_global_place := flow/global_place.tcl flow/scan_chains.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl $(SDC_FILES) $(BUILD)/4_pdn.odb
+INPUTS_6_detail_place := flow/detail_place.tcl flow/shrink_image.py flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl $(SDC_FILES) $(BUILD)/5_global_place.odb
+INPUTS_7_cts := flow/cts.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl $(SDC_FILES) $(BUILD)/6_detail_place.odb
+INPUTS_8_global_route := flow/global_route.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl $(SDC_FILES) $(BUILD)/7_cts.odb
+INPUTS_9_detail_route := flow/detail_route.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl $(SDC_FILES) $(BUILD)/8_global_route.odb
+INPUTS_9_eco := flow/eco.tcl flow/extract.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl $(SDC_FILES) $(BUILD)/9_detail_route.odb
+INPUTS_10_final := flow/final.tcl flow/stream.py flow/shrink_image.py flow/corners.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl $(SDC_FILES) \
   $(BUILD)/9_eco.odb
 
 SETTINGS_1_synth := paths,libraries,synthesis

@@ -4,6 +4,11 @@ create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock-path slew, at every pin of both trees: sign-off holds register clock pins to 60 ps at the typical corner, and
+# the slow corner's transitions are 1.46 times the typical's at equal load (the buffers' Liberty tables), so the tree
+# is built to 85 ps at the slow corner, which binds at every corner (specification, section Clock and power)
+set_max_transition -clock_path 85 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05

@@ -1,17 +1,8 @@
-source flow/settings.tcl
-source flow/liberty.tcl
+source flow/common.tcl
 
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build_dir/final.odb"}]
 set parasitics [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 set modes [expr {[info exists ::env(CLOCK_MODES)] ? $::env(CLOCK_MODES) : $timing_modes}]
-file mkdir $report_dir
-
-proc read_file_text {path} {
-  set channel [open $path r]
-  set text [read $channel]
-  close $channel
-  return $text
-}
 
 # one session for each mode and corner, as sign-off times them, so that no corner's latency leaks into another's
 if {![info exists ::env(CLOCK_MODE)]} {
@@ -24,7 +15,7 @@ if {![info exists ::env(CLOCK_MODE)]} {
         exec env CLOCK_MODE=$mode CLOCK_CORNER=$kit_corner SDC=$sdc CLOCK_DB=$database CLOCK_SPEF=$parasitics \
           openroad -no_init -no_splash -exit flow/clock_report.tcl > $log 2>@1
       }]
-      lappend summary {*}[regexp -all -inline -line {^(?:clock|slew) .*$} [read_file_text $log]]
+      lappend summary {*}[regexp -all -inline -line {^(?:clock|slew) .*$} [read_file $log]]
       if {$status} {
         lappend failed "$mode $corner"
       }
@@ -41,7 +32,6 @@ if {![info exists ::env(CLOCK_MODE)]} {
 
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
-set_thread_count $threads
 source $platform_dir/liberty_suppressions.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -52,34 +42,23 @@ foreach lib [liberty_files $corner $vt_flavors] {
 }
 read_db $database
 
-# clock-path slew limits, as the constraints give them
-set clock_slew_limits [dict create]
-rename set_max_transition sdc_set_max_transition
-proc set_max_transition {args} {
-  global clock_slew_limits
-  if {"-clock_path" in $args} {
-    set values {}
-    foreach word $args {
-      if {![string match -* $word]} {
-        lappend values $word
-      }
-    }
-    foreach clock [get_clocks -quiet [lindex $values 1]] {
-      dict set clock_slew_limits [get_name $clock] [lindex $values 0]
-    }
+# parasitics before and after the constraints, as sign-off reads them: the port references are chosen on the
+# extracted delays, and a load that the constraints set reaches the reduced nets only when they are read again
+proc load_parasitics {} {
+  global parasitics clock_wire_layer
+  if {$parasitics ne ""} {
+    read_spef $parasitics
+  } else {
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
   }
-  sdc_set_max_transition {*}$args
 }
+source $platform_dir/setRC.tcl
+load_parasitics
 set ::clock_tree_built 1
 read_sdc $sdc_file
-source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
-if {$parasitics ne ""} {
-  read_spef $parasitics
-} else {
-  set_wire_rc -clock -layer $clock_wire_layer
-  estimate_parasitics -placement
-}
+load_parasitics
 
 # skew and insertion delay
 report_clock_skew -setup -digits 1
@@ -104,57 +83,14 @@ foreach clock [all_clocks] {
     [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 }
 puts [format "clock skew %s %s: worst setup skew %.1f ps" $mode $corner $skew]
+report_unit_clocks $clock_units $clock_unit_pairs
 
-# every pin on the nets of each clock's tree, from its source port to the register clock pins
-if {[dict size $clock_slew_limits] == 0} {
+# every pin of each limited clock's tree
+if {[dict size $::clock_slew_limits] == 0} {
   puts "slew $mode $corner: the constraints set no clock-path slew limit"
-  exit 0
+  exit 1
 }
-set block [ord::get_db_block]
-set over 0
-set checked 0
-dict for {name limit} $clock_slew_limits {
-  set nets {}
-  foreach source [get_property [get_clocks $name] sources] {
-    set bterm [$block findBTerm [get_full_name $source]]
-    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-      lappend nets [$bterm getNet]
-    }
-  }
-  set seen [dict create]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-      if {$pin eq ""} {
-        error "[$inst getName]/[[$iterm getMTerm] getName] is not in the timing graph"
-      }
-      set slew [get_property $pin slew_max]
-      incr checked
-      if {$slew > $limit} {
-        puts [format "slew %s %s: %s %.1f ps over the limit of %.1f ps" $mode $corner [get_full_name $pin] $slew $limit]
-        incr over
-      }
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      # the tree continues through buffers, inverters, gates and muxes, never through a register
-      if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq $iterm && [string match *Q* [join [lmap term [[$inst getMaster] getMTerms] {$term getName}]]]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-}
-puts "slew $mode $corner: $checked clock-tree pins checked, $over over the limit"
+lassign [check_clock_slews "$mode $corner"] checked over worst_pin worst_slew
+puts [format "slew %s %s: %d clock-tree pins checked, %d over the limit, worst %s %.1f ps" $mode $corner $checked $over \
+  $worst_pin $worst_slew]
 exit [expr {$over > 0}]

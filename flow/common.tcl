@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/liberty.tcl
+source flow/clock_slew.tcl
 file mkdir $report_dir
 set_thread_count $threads
 
@@ -184,4 +185,55 @@ proc check_macros {} {
     }
   }
   return [join $problems "\n"]
+}
+
+# clock arrival by unit, and the skew between units that exchange data: for each pair, the mean offset of the capturing
+# unit from the launching one, the launch's latest against the capture's earliest (what setup loses at worst) and the
+# capture's latest against the launch's earliest (what hold loses at worst)
+proc report_unit_clocks {units pairs} {
+  set found [dict create]
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {pin corner_times} $pins {
+      set unit [unit_of [get_full_name $pin]]
+      foreach {group pattern} $units {
+        if {[string match $pattern $unit]} {
+          dict for {corner time} $corner_times {
+            dict lappend found [list $corner $group] [sta::time_sta_ui $time]
+          }
+          break
+        }
+      }
+    }
+  }
+  set corners [lsort -unique [lmap key [dict keys $found] {lindex $key 0}]]
+  foreach corner $corners {
+    puts "corner $corner"
+    puts [format "%-12s %7s %9s %9s %9s %9s" unit registers mean earliest latest spread]
+    set stats [dict create]
+    foreach {group pattern} $units {
+      if {![dict exists $found [list $corner $group]]} {
+        error "no clocked register in unit $group ($pattern)"
+      }
+      set times [dict get $found [list $corner $group]]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      dict set stats $group [list $mean $low $high]
+      puts [format "%-12s %7d %9.1f %9.1f %9.1f %9.1f" $group [llength $times] $mean $low $high [expr {$high - $low}]]
+    }
+    puts [format "%-26s %11s %12s %12s" "launch -> capture" "mean offset" "setup skew" "hold skew"]
+    foreach {from to} $pairs {
+      lassign [dict get $stats $from] from_mean from_low from_high
+      lassign [dict get $stats $to] to_mean to_low to_high
+      puts [format "%-26s %11.1f %12.1f %12.1f" "$from -> $to" [expr {$to_mean - $from_mean}] \
+        [expr {$from_high - $to_low}] [expr {$to_high - $from_low}]]
+    }
+  }
+}
+
+proc report_clock_slews {label} {
+  lassign [check_clock_slews $label] checked over worst_pin worst_slew
+  puts [format "clock-tree slew %s: %d pins checked, %d over the limit, worst %s %.1f ps" $label $checked $over \
+    $worst_pin $worst_slew]
 }

@@ -17,6 +17,30 @@ foreach inst [$block getInsts] {
   }
 }
 
+# each clock gate stands at the centre of the registers that it clocks, so that its output reaches their tree over a
+# short wire, and is sized for its load: the tree's first buffers, or its registers alone where they are few
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_cells [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [[$iterm getInst] getBBox]
+    }
+  }
+  set master [lindex $clock_gate_sizes [expr {[llength $sinks] > $clock_cluster_size}]]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  set x [expr {round([tcl::mathop::+ {*}[lmap box $sinks {expr {[$box xMin] + [$box xMax]}}]] / (2.0 * [llength $sinks]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap box $sinks {expr {[$box yMin] + [$box yMax]}}]] / (2.0 * [llength $sinks]))}]
+  set box [$inst getBBox]
+  $inst setLocation [expr {$x - ([$box xMax] - [$box xMin]) / 2}] [expr {$y - ([$box yMax] - [$box yMin]) / 2}]
+  $inst setPlacementStatus PLACED
+  lappend gates "[$inst getName] $master [llength $sinks]"
+}
+puts "clock gates placed and sized:\n[join $gates \n]"
+
 # a strong buffer at each clock pin: the port's own driver is weak and the pin lies far from the tree's root
 proc add_clock_buffer {name master driver_net loads x y} {
   set block [ord::get_db_block]
@@ -49,6 +73,32 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -apply_ndr none
+
+# repeaters on the long wire from each clock pin's buffer to the tree's root, which is common to every register, so
+# that they add insertion delay alike everywhere and no skew
+foreach port $clock_ports {
+  set entry [$block findInst ${port}_entry]
+  set net [[$entry findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set from [$entry getLocation]
+  set x [expr {round([tcl::mathop::+ {*}[lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]] / double([llength $loads]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]] / double([llength $loads]))}]
+  set length [expr {(abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])) / 1000.0}]
+  set count [expr {int(ceil($length / $clock_repeater_spacing)) - 1}]
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    set repeater [add_clock_buffer ${port}_repeater_$index $clock_entry_buffer $net $loads \
+      [expr {round([lindex $from 0] + $fraction * ($x - [lindex $from 0]))}] \
+      [expr {round([lindex $from 1] + $fraction * ($y - [lindex $from 1]))}]]
+    set loads [list [$repeater findITerm A]]
+  }
+  puts [format "%s: %.1f um from its pin buffer to the tree's root, %d repeaters" $port $length $count]
+}
 
 # each sram gets a buffer of its own beside its clock pin, fed from the net above the leaf that clocks its read
 # register, so that it neither loads that leaf nor runs late
@@ -110,6 +160,123 @@ foreach macro $macros {
 global_connect
 detailed_placement
 
+# the tree builder evens out gated and free branches only roughly, and its delay chains overshoot. so each chain
+# above registers that arrive late loses buffers, and each clock gate whose registers arrive early gets buffers at
+# its clock pin, until each group lies within half a buffer's delay of the mean arrival before balancing (slow corner)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc sink_groups {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set groups [dict create]
+  set all {}
+  dict for {pin corners} $pins {
+    set time [sta::time_sta_ui [dict get $corners slow]]
+    lappend all $time
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set gate ""
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] isBlock]} {
+        break
+      }
+      if {[string match delaybuf* [$driver getName]]} {
+        dict lappend groups [list chain [$driver getName]] $time
+      } elseif {$gate eq "" && [string match $::clock_gate_cells [[$driver getMaster] getName]]} {
+        set gate [$driver getName]
+        dict lappend groups [list gate $gate] $time
+      }
+      set input [$driver findITerm [expr {[$driver findITerm A] ne "NULL" ? "A" : "CLK"}]]
+      set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] $groups]
+}
+
+proc cell_delay {name input} {
+  expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/$input] arrival_max_rise]}
+}
+
+set block [ord::get_db_block]
+lassign [sink_groups clk_sample] target groups
+set removed 0
+for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
+  set chosen {}
+  dict for {key times} $groups {
+    lassign $key kind name
+    if {$kind eq "chain"} {
+      set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
+      if {$offset > [cell_delay $name A] / 2} {
+        lappend chosen [list [llength $times] $name $times]
+      }
+    }
+  }
+  # one buffer of each chain a pass, the chain above first where chains nest
+  set covered [dict create]
+  set cut 0
+  foreach entry [lsort -integer -decreasing -index 0 $chosen] {
+    lassign $entry count name times
+    if {[dict exists $covered [lindex $times 0]]} {
+      continue
+    }
+    foreach time $times {
+      dict set covered $time 1
+    }
+    set buffer [$block findInst $name]
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    incr cut
+  }
+  incr removed $cut
+  estimate_parasitics -placement
+  lassign [sink_groups clk_sample] mean groups
+  if {$cut == 0} {
+    break
+  }
+}
+
+# early gates, with a second pass for what the buffer's nominal delay missed
+set added 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  set inserted 0
+  dict for {key times} $groups {
+    lassign $key kind name
+    set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
+    if {$kind ne "gate" || $offset > -$clock_balance_step / 2} {
+      continue
+    }
+    set gate [$block findInst $name]
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    for {set count [expr {max(1, round(-$offset / $clock_balance_step))}]} {$count > 0} {incr count -1} {
+      add_clock_buffer clock_balance_$added $clock_balance_buffer [$clock_pin getNet] [list $clock_pin] $x $y
+      incr added
+      incr inserted
+    }
+  }
+  estimate_parasitics -placement
+  lassign [sink_groups clk_sample] mean groups
+  if {$inserted == 0} {
+    break
+  }
+}
+puts [format "clock balance: %d delay buffers removed, %d added at clock gates, clk_sample mean arrival %.1f ps" \
+  $removed $added $mean]
+detailed_placement
+
 # the trunk, every clock net that feeds only tree buffers, gets double spacing but keeps the default width: M5 and
 # M6 take only their default width or five times it and more, and a doubled width is refused by the router
 create_ndr -name $clock_trunk_name -spacing $clock_trunk_rule
@@ -164,6 +331,8 @@ report_to 7_cts_clocks.txt {
   report_clock_trees $repair_corners
   set excess [report_clock_arrival $port_register_ports $port_skew_fraction]
   puts [format "port register excess over the limit %.1f ps" $excess]
+  report_unit_clocks $clock_units $clock_unit_pairs
+  report_clock_slews "clock tree"
 }
 report_to 7_cts_paths.txt {
   foreach corner [dict keys $repair_corners] {

@@ -120,6 +120,12 @@ set clock_entry_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set clock_ports {clk_sample clk_fabric}
 set clock_gate_cells ICGx*
+# a gate with more registers than a cluster drives the tree's first buffers, and with fewer the registers themselves
+set clock_gate_sizes {ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+set clock_repeater_spacing 60.0
+set clock_balance_passes 8
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_step 30.0
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set clock_layers M5-M6
@@ -131,6 +137,13 @@ set hold_margin 10
 set hold_buffer_limit 30
 set macro_clock_pin clk
 set port_register_ports {adc_* out_* h* rst_fabric_n}
+# units by clocked registers, and the pairs that exchange data, for the skew between them
+set clock_units {
+  capture adc_capture chirp chirp lo lane*.lo mixer lane*.mixer delay_line delay_line filter fir_mac output output_stage
+}
+set clock_unit_pairs {
+  capture chirp capture mixer chirp lo lo mixer mixer delay_line delay_line filter filter output
+}
 
 # global route
 set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
