@@ -1128,6 +1128,8 @@ module dcr_tb;
   endtask
 
   task automatic power_on(input logic minimum);
+    // the design's assertions hold from its reset on, since the state before it is arbitrary
+    $assertoff(0);
     rst_sample_n = 1'b0;
     rst_fabric_n = 1'b0;
     clocks_go = 1'b1;
@@ -1148,6 +1150,7 @@ module dcr_tb;
         end
       join
     end
+    $asserton(0);
     clear_register_shadow();
     repeat (4) @(posedge clk_fabric);
   endtask
