@@ -212,6 +212,59 @@ signoff: $(BUILD)/final.gds
 own_signoff:
 	python3 flow/own_signoff.py
 
+# hand-off views of a routed revision, each revision into its own folder
+.PHONY: views
+VIEWS_DB ?= $(BUILD)/final.odb
+VIEWS_NETLIST ?= $(BUILD)/final.v
+VIEWS_SPEF ?= $(BUILD)/final.spef
+VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_RTL ?= $(RTL_FILES)
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift capture
+VIEW_SCRIPTS := flow/views.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl flow/settings.tcl
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) \
+  $(VIEW_MODES:%=_%.sdc))
+# the views are written from the layout as it stands: named by its build path, a database would start the flow's own
+# rules, so the inputs are named by absolute path
+VIEW_DB := $(abspath $(VIEWS_DB))
+VIEW_SPEF := $(abspath $(VIEWS_SPEF))
+
+define run_view
+	@mkdir -p $(VIEWS_DIR)/logs
+	@echo "$(notdir $@): writing, log in $(VIEWS_DIR)/logs/$(notdir $@).log"
+	@VIEW=$(1) VIEW_FILE=$@ VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) $(2) \
+	  /usr/bin/time -f '%e s, %M kB peak' -o $(VIEWS_DIR)/logs/$(notdir $@).time \
+	  $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/logs/$(notdir $@).log 2>&1 \
+	  || { tail -n 25 $(VIEWS_DIR)/logs/$(notdir $@).log; echo "$(notdir $@): failed"; exit 1; }
+	@echo "$(notdir $@): done, $$(cat $(VIEWS_DIR)/logs/$(notdir $@).time)"
+endef
+
+views: $(VIEW_FILES)
+	@echo "views of $(VIEWS_DB) in $(VIEWS_DIR)"
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(abspath $(VIEWS_GDS))
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).v: $(abspath $(VIEWS_NETLIST))
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# the kit has one set of extraction rules, so every corner gets the same parasitics
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEW_SPEF)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_DB) $(VIEW_SCRIPTS)
+	$(call run_view,abstract)
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_DB) $(VIEW_SPEF) $(VIEW_SCRIPTS) $(wildcard constraints/*)
+	$(call run_view,model,VIEW_CORNER=$* SDC=constraints/views.sdc)
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEW_DB) $(VIEW_SPEF) $(VIEW_SCRIPTS) $(wildcard constraints/*)
+	$(call run_view,constraints,SDC=constraints/$*.sdc)
+
 clean:
 	rm -rf $(BUILD)
 
