@@ -213,7 +213,7 @@ own_signoff:
 	python3 flow/own_signoff.py
 
 # hand-off views of a routed revision, each revision into its own folder
-.PHONY: views
+.PHONY: views check_views
 VIEWS_DB ?= $(BUILD)/final.odb
 VIEWS_NETLIST ?= $(BUILD)/final.v
 VIEWS_SPEF ?= $(BUILD)/final.spef
@@ -264,6 +264,12 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_DB) $(VIEW_SPEF) $(VIEW_SCRIPTS) $(wildcard
 
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEW_DB) $(VIEW_SPEF) $(VIEW_SCRIPTS) $(wildcard constraints/*)
 	$(call run_view,constraints,SDC=constraints/$*.sdc)
+
+# pins of the views against the rtl's ports, clocks and port budgets
+check_views:
+	@mkdir -p $(VIEWS_DIR)/logs
+	RTL_FILES="$(VIEWS_RTL)" RTL_PORTS=$(VIEWS_DIR)/logs/rtl_ports.txt $(YOSYS) flow/rtl_ports.tcl > $(VIEWS_DIR)/logs/rtl_ports.log
+	VIEWS_DIR=$(VIEWS_DIR) RTL_PORTS=$(VIEWS_DIR)/logs/rtl_ports.txt $(OPENROAD) flow/check_views.tcl
 
 clean:
 	rm -rf $(BUILD)
