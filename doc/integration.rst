@@ -1,0 +1,650 @@
+Trumpeter-DCR integration
+=========================
+
+The dechirp receiver ``dcr`` is delivered to the chip as one flat hard macro,
+224.964 x 141.48 um, with its signal pins on M4 and M5, its supply pins on M9
+and two clocks, ``clk_sample`` (888.9 ps) and ``clk_fabric`` (2.0 ns). It is
+delivered in two revisions, the base (up-chirp only) and the ECO revision with
+``CTRL.TRIANGLE``. Both have the same pins, outline, macros and clock tree.
+Ports and registers are specified in the Trumpeter-DCR interface document,
+and function, floorplan and clocking in the Trumpeter-DCR specification.
+
+Unless a table names another source, figures come from the final run
+(``make signoff`` at commit 753d478, run record Final run), its reports in
+``build/dcr/reports/`` and the views that ``make views`` writes from its
+database. Timing is in ps at the corners SS (0.63 V, 100 C), TT and FF.
+
+Views
+-----
+
+``make views`` writes the views of the routed database as it stands and
+never runs the flow. Each file takes the name of the design.
+
+.. list-table:: Views of a revision, in ``build/dcr/views/``
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Contents
+   * - ``dcr.gds``
+     - The final stream. The SRAMs are empty cells, since the kit has no
+       layout for them.
+   * - ``dcr.lef``
+     - Abstract from ``write_abstract_lef -bloat_occupied_layers``: signal
+       pins, the supply pins ``VDD`` and ``VSS`` on M9, and an obstruction
+       over the whole outline on every layer from M1 to M9.
+   * - ``dcr_SS.lib``, ``dcr_TT.lib``, ``dcr_FF.lib``
+     - Timing models from ``write_timing_model``, library ``dcr_SS`` (and so
+       on), cell ``dcr``, each written in a session with its corner alone.
+   * - ``dcr.v``
+     - Final netlist, without supply ports.
+   * - ``dcr_SS.spef``, ``dcr_TT.spef``, ``dcr_FF.spef``
+     - Parasitics. The kit has one set of extraction rules, so the three
+       files are one extraction.
+   * - ``dcr_func.sdc``, ``dcr_shift.sdc``, ``dcr_capture.sdc``
+     - The sign-off constraints of each mode, written by ``write_sdc`` after
+       they were read on the final database with its parasitics. Every value
+       is a number and every reference register is named.
+
+The models are written from ``constraints/views.sdc``, which reads the
+functional constraints with ``set_driving_cell`` turned off.
+``write_timing_model`` would otherwise count the port driver into every arc
+(12.4 ps more on the ``clk_sample`` insertion at SS). The models carry no
+on-chip-variation derate, because ``write_timing_model`` sets the derates
+aside, so the chip applies its own. The models are written in the functional
+mode. The test inputs ``scan_in``, ``scan_en`` and ``test_mode`` have no arcs
+in them, ``scan_out`` keeps clock-to-output arcs although func cuts it, and
+the test modes are timed with the shift and capture SDC. The models list
+``VDD`` and ``VSS`` as plain input pins with no arcs.
+
+The ECO revision's views come from the same target with its own files::
+
+   make views VIEWS_DB=build/dcr_eco/final.odb VIEWS_NETLIST=build/dcr_eco/final.v \
+     VIEWS_SPEF=build/dcr_eco/final.spef VIEWS_DIR=build/dcr_eco/views
+
+``make check_views`` holds a revision's views (``VIEWS_DIR``) against its RTL
+files (``VIEWS_RTL``, for the ECO revision the patched copy under
+``build/``). It reads the ports of the RTL top with ``read_slang`` and the
+clocks from ``design.json``. It fails with a named problem in any of these
+cases:
+
+* the abstract, a model or the netlist lacks one of the RTL's port bits, adds
+  a pin or turns one,
+* the abstract has ``VDD`` or ``VSS`` off M9, or a routing layer up to M9
+  without an obstruction,
+* a model does not mark a clock as a clock pin with a minimum and a maximum
+  clock tree path,
+* a mode's SDC lacks a clock on its port, or gives a port no delay on a clock
+  at both -max and -min, where the port is neither held constant nor bounded
+  as an asynchronous input.
+
+On the base revision's views it passes:
+
+.. code-block:: text
+
+   rtl: 207 port bits, clocks clk_sample, clk_fabric
+   abstract        207 pins, 0 missing, 0 extra, 0 of another direction
+   abstract supply pins: VSS GROUND on M9, VDD POWER on M9
+   abstract obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 RVTN RVTP SLVTN SLVTP
+   model SS        207 pins, 0 missing, 0 extra, 0 of another direction
+   model TT        207 pins, 0 missing, 0 extra, 0 of another direction
+   model FF        207 pins, 0 missing, 0 extra, 0 of another direction
+   netlist         207 pins, 0 missing, 0 extra, 0 of another direction
+   func           clocks clk_sample on clk_sample, clk_fabric on clk_fabric; 202 ports with delays, 2 held constant, 1 bounded as asynchronous
+   shift          clocks clk_sample on clk_sample, clk_fabric on clk_fabric; 205 ports with delays, 0 held constant, 0 bounded as asynchronous
+   capture        clocks clk_sample on clk_sample, clk_fabric on clk_fabric; 205 ports with delays, 0 held constant, 0 bounded as asynchronous
+   check_views: the views in build/dcr/views match the rtl's 207 port bits and carry every clock and port budget
+
+It was seen to fail on a copy of those views in ``build/dcr/views_damaged``
+with the pin ``adc_trig`` taken out of the abstract, the ``clock`` attribute
+of ``clk_fabric`` taken out of the TT model, and the two output delays of
+``hresp`` taken out of the func SDC:
+
+.. code-block:: text
+
+   problem: abstract lacks 1 of the rtl's ports: adc_trig
+   problem: model TT has no clock pin clk_fabric
+   problem: func gives no output delay to hresp
+   check_views: 3 problems in build/dcr/views_damaged
+
+Outline and pins
+----------------
+
+The block uses M1 to M7 for signals and its own power grid. M8 and M9 carry
+the chip's power mesh over the block, and the block's supply pins are its M9
+straps. The abstract obstructs every layer up to M9 over the whole outline,
+so the chip routes no signal across the block. Pins are 0.084 x 0.024 um
+on M4 at the west and east edges and 0.024 x 0.084 um on M5 at the north and
+south edges, each touching the outline.
+
+.. list-table:: Signal pins, abstract of the final run's database
+   :header-rows: 1
+   :widths: 28 10 8 8 46
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Position along the edge (um)
+   * - ``adc_data[47:0]``, ``adc_trig``, ``clk_sample``, ``rst_sample_n``
+     - west
+     - M4
+     - 51
+     - y = 67.932 to 73.596, ``clk_sample`` at 71.196
+   * - ``out_i[15:0]``, ``out_q[15:0]``, ``out_valid``, ``out_marker``
+     - east
+     - M4
+     - 34
+     - y = 69.180 to 72.348
+   * - ``clk_fabric``, ``rst_fabric_n``, ``hsel``, ``haddr``, ``htrans``,
+       ``hwrite``, ``hsize``, ``hwdata``, ``hready``, ``hreadyout``,
+       ``hresp``, ``hrdata``
+     - north
+     - M5
+     - 88
+     - x = 72.060 to 80.412, ``clk_fabric`` at 72.156
+   * - ``scan_in[15:0]``
+     - south
+     - M5
+     - 16
+     - x = 32.892 to 34.332
+   * - ``test_mode``, ``scan_en``, ``scan_out[15:0]``
+     - south
+     - M5
+     - 18
+     - x = 78.780 to 80.412
+
+Each bit's own position is in the abstract. The pins of an interface lie in
+a few micrometres, so the chip's wires fan out from there.
+
+Power
+-----
+
+Supply pins and straps
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Supply straps over the block, final run
+   :header-rows: 1
+   :widths: 12 14 14 14 46
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a rail (um)
+     - Placement
+   * - M9
+     - vertical
+     - 1.6
+     - 5.4
+     - Supply pins. 42 ``VSS`` straps from x = 1.28 um and 41 ``VDD`` straps
+       from x = 3.98 um (left edges), each from y = 1.071 um to 140.409 um
+       (``VSS``) or 140.58 um (``VDD``).
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.4
+     - Joined to M9 and M7 inside the block, with 1.1 um between the rails.
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - Block grid, down to M5, M6 and the M1 and M2 rails.
+
+Over the block, the chip's mesh on M8 and M9 is these straps. The chip joins
+its bumps and its own mesh to the M9 pins and puts no other shape on M8 or M9
+over the block. The flow's settings (``flow/settings.tcl``, power grid) give
+the same widths, spacings and offsets.
+
+Bumps and static IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop was judged with the block fed directly from the chip's bumps above
+it. The bump pattern is generated from the outline and the M9 straps by
+``signoff/gen_bumps.py`` into ``signoff/dcr_bumps.toml``.
+
+.. list-table:: Bump pattern assumed by sign-off
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Assumption
+   * - Pitch of each rail
+     - 50 um in both directions
+   * - ``VDD`` to ``VSS``
+     - offset by 25 um in both directions, the pattern centred on the core
+   * - Pad
+     - 16 um square, joined to every M9 strap of its rail beneath it along
+       the whole overlap
+   * - Bumps over the block
+     - 15 ``VDD`` at x = -0.02, 49.98, 99.98, 149.98, 199.98 um and
+       y = 8.23, 58.23, 108.23 um, and 15 ``VSS`` at x = 24.98, 74.98, 124.98,
+       174.98, 224.98 um and y = 33.23, 83.23, 133.23 um (bump centres in
+       die coordinates)
+   * - Feed points
+     - 319 on ``VDD`` and 348 on ``VSS``, on the straps under the pads
+
+.. list-table:: Power and static IR drop at SS on the workload, final run
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - Drop on ``VDD``
+     - 3% of 0.63 V
+     - 2.05% (12.9 mV), at delay bank 4
+   * - Drop on ``VSS``
+     - 3% of 0.63 V
+     - 1.65% (10.4 mV), at delay bank 9
+   * - Power
+     -
+     - 124.6 mW, of which 75.1 mW in the SRAMs
+
+The drop is the block's own, from the pads down. The drop of the chip's
+package and of its mesh up to the pads adds to it, so the chip's share of the
+supply budget is what remains after these figures. A chip whose bumps lie
+elsewhere over the block, or further apart, must recompute the block's drop
+with its own sources. Power and drop are estimates (see SRAM models).
+
+Clocks
+------
+
+.. list-table:: Clocks by mode
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - func (ps)
+     - shift, capture (ps)
+     - Relation
+   * - ``clk_sample``
+     - west, M4
+     - 888.9
+     - 10,000
+     - asynchronous to ``clk_fabric``
+   * - ``clk_fabric``
+     - north, M5
+     - 2,000
+     - 10,000
+     - asynchronous to ``clk_sample``
+
+Both clocks are rising-edge only. Every path between them ends on a two-flop
+synchronizer or is a held field qualified by one (Trumpeter-DCR
+specification, section Register port and clock crossings), and the
+constraints bound such paths to the shorter period.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay runs from the clock pin to the clock pins of the
+registers. The mean arrival is the figure that the port budgets count from.
+The models' clock tree paths are what a chip-level timer reads from the
+Liberty views.
+
+.. list-table:: Insertion delay in func mode (ps), final run, from the clock report and the views' models
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival
+     - Earliest register
+     - Latest register
+     - Model min (rise)
+     - Model max (rise)
+   * - ``clk_sample``
+     - SS
+     - 381.0
+     - 349.0
+     - 423.0
+     - 326.9
+     - 436.5
+   * - ``clk_sample``
+     - TT
+     - 283.9
+     - 257.3
+     - 318.0
+     - 242.5
+     - 330.5
+   * - ``clk_sample``
+     - FF
+     - 229.2
+     - 205.4
+     - 258.9
+     - 195.0
+     - 270.4
+   * - ``clk_fabric``
+     - SS
+     - 136.3
+     - 128.8
+     - 140.1
+     - 110.1
+     - 130.4
+   * - ``clk_fabric``
+     - TT
+     - 100.3
+     - 94.1
+     - 102.6
+     - 81.8
+     - 95.9
+   * - ``clk_fabric``
+     - FF
+     - 80.1
+     - 74.4
+     - 81.7
+     - 65.8
+     - 76.9
+
+The first three columns come from ``make clock_report`` on the final
+database (``clock_func_*.txt``), with clocks propagated and the extracted
+parasitics, each register taken midway between its early and late arrival.
+The SRAM clock pins hang on the ``clk_sample`` register tree and are not
+counted as registers there. The chip balances its own sinks of each clock
+against the mean arrival, since the port budgets below assume that the
+other end of each port path is clocked at that time.
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the block's
+registers, not from the clock pin. In the written SDC this is an input or
+output delay with a ``-reference_pin`` on the register whose arrival lies
+nearest the mean at all three corners. Sign-off resolves the reference at
+each corner on its own, while the written SDC keeps one register for all
+three.
+
+.. list-table:: Reference registers in the written SDC, final run
+   :header-rows: 1
+   :widths: 16 14 44 26
+
+   * - Mode
+     - Clock
+     - Reference pin
+     - Offset from the mean, SS / TT / FF (ps)
+   * - func, capture
+     - ``clk_sample``
+     - ``lane[2].mixer/rounded_q[2]_reg/CLK``
+     - -0.1 / -0.1 / 0.0
+   * - func, capture
+     - ``clk_fabric``
+     - ``ahb_slave/hrdata[9]_reg/CLK``
+     - -0.7 / +0.3 / +0.7
+   * - shift
+     - ``clk_sample``
+     - ``adc_capture/port_data[34]_reg/CLK``
+     - +0.1 / -0.2 / 0.0
+   * - shift
+     - ``clk_fabric``
+     - ``request_channel/acknowledge_sync_stage.first_stage_reg/CLK``
+     - -0.1 / 0.0 / +0.1
+
+In shift mode the scan-enabled clock gates pass no edge in the timer, so the
+registers behind them drop out of the mean, which is 407.6 ps for
+``clk_sample`` at SS in that mode.
+
+.. list-table:: Port budgets from the constraints, all modes unless named
+   :header-rows: 1
+   :widths: 34 12 18 36
+
+   * - Ports
+     - Clock
+     - Delay max / min (ps)
+     - Remarks
+   * - ``adc_data``, ``adc_trig`` (in)
+     - ``clk_sample``
+     - 580 / 0
+     - the ADC's retiming flops sit across its macro
+   * - ``out_i``, ``out_q``, ``out_valid``, ``out_marker`` (out)
+     - ``clk_sample``
+     - 355 / 0
+     -
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+       ``hready``, ``rst_fabric_n`` (in)
+     - ``clk_fabric``
+     - 900 / 0
+     - ``rst_fabric_n`` is released in step with ``clk_fabric``
+   * - ``hreadyout``, ``hresp``, ``hrdata`` (out)
+     - ``clk_fabric``
+     - 900 / 0
+     -
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk_sample``
+     - 4,000 / 0
+     - shift and capture, 40% of the test period, cut in func
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_fabric``
+     - 4,000 / 0
+     - shift and capture, cut in func
+   * - ``rst_sample_n``, ``test_mode``, ``scan_en`` (in)
+     - ``clk_sample``
+     - 4,000 / 0
+     - shift and capture
+   * - ``rst_sample_n`` (in), func
+     -
+     - 888.9 (max delay)
+     - asynchronous, bounded to one sample period, no hold check
+   * - ``test_mode``, ``scan_en`` (in), func
+     -
+     - held at 0
+     -
+
+The port environment in every mode is a ``BUFx2_ASAP7_75t_R`` driving each
+input, clocks included, and 10 fF on each output. Setup uncertainty is 25 ps
+and hold uncertainty 8 ps. Cells and nets are derated by 5% early and late,
+and the SRAMs, whose views are typical-only, by 10%. In sign-off the ports'
+registers lay within 40.1 ps of the mean arrival against a limit of 44 ps
+(final run, sign-off check clocks).
+
+Seen at the pins, the models give the following windows, worst over the bits
+of each group. A setup value below zero means that data may arrive after the
+clock edge at the pin, because the clock reaches the registers later.
+
+.. list-table:: Timing at the pins from the models (ps), views of the final run
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Ports and arc
+     - SS
+     - TT
+     - FF
+     - Clock
+   * - ADC inputs, setup
+     - -169.6
+     - -148.8
+     - -133.4
+     - ``clk_sample``
+   * - ADC inputs, hold
+     - 248.3
+     - 200.1
+     - 173.0
+     - ``clk_sample``
+   * - AHB inputs, setup
+     - 150.9
+     - 95.4
+     - 65.3
+     - ``clk_fabric``
+   * - AHB inputs, hold
+     - 66.2
+     - 51.0
+     - 45.9
+     - ``clk_fabric``
+   * - FFT outputs, clock to output at 11.52 fF
+     - 536.1 to 565.9
+     - 392.9 to 409.7
+     - 311.2 to 322.7
+     - ``clk_sample``
+   * - AHB outputs, clock to output at 11.52 fF
+     - 264.2 to 305.2
+     - 191.7 to 215.4
+     - 149.8 to 165.3
+     - ``clk_fabric``
+
+No data port reaches an SRAM. A query of the final database finds every path
+from an input and to an output ending at a register, and only the
+``clk_sample`` tree reaching the SRAM clock pins. The models' setup, hold and
+clock-to-output arcs therefore hold no SRAM delay.
+
+Resets and clock control
+------------------------
+
+Both resets are active low and synchronous inside the block, so each needs its
+clock running (Trumpeter-DCR interface, section Resets). ``rst_sample_n`` is
+asserted asynchronously and released through a two-flop synchronizer.
+``rst_fabric_n`` is the AHB HRESETn and must be released in step with
+``clk_fabric``.
+
+.. list-table:: Reset and clock sequences
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - What the chip must do
+   * - Power-up
+     - Run both clocks, assert ``rst_sample_n`` for at least 16
+       ``clk_sample`` and 4 ``clk_fabric`` cycles and ``rst_fabric_n`` for at
+       least 8 ``clk_fabric`` cycles, then release them. ``rst_fabric_n``
+       needs ``clk_sample`` running or ``rst_sample_n`` asserted.
+   * - First access after ``rst_fabric_n``
+     - Allowed on the first ``clk_fabric`` edge after release.
+   * - Accesses after ``rst_sample_n``
+     - Answered with ERROR for up to 3 ``clk_fabric`` cycles after release.
+       Software waits that long or retries.
+   * - Stopping ``clk_sample``
+     - Assert ``rst_sample_n`` for at least 4 running ``clk_sample`` cycles
+       first, and keep it asserted while the clock is stopped.
+   * - Restarting ``clk_sample``
+     - Keep ``rst_sample_n`` asserted until the clock has run at least 16
+       cycles, then release it.
+   * - ``clk_sample`` stopped, reset asserted
+     - Accesses that need the sample domain get ERROR within 3 ``clk_fabric``
+       cycles. ``STATUS`` and ``INFO`` answer normally.
+
+A stopped ``clk_sample`` without ``rst_sample_n`` is not allowed, because an
+access to the sample domain would then wait for ever on a bus without a
+time-out.
+
+Test mode and scan chains
+-------------------------
+
+``test_mode`` and ``scan_en`` are low in functional operation and static in
+each test mode. The chip drives them, and ``rst_sample_n``, in step with
+``clk_sample`` under test.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - 888.9 ps and 2.0 ns
+   * - shift
+     - either, timed free
+     - 1
+     - both 10 ns
+   * - capture
+     - 1
+     - 0
+     - both 10 ns, ``rst_sample_n`` bypasses its synchronizer
+
+The chains are stitched by location and never cross a clock domain. The scan
+flops have only an inverted output, so every flop inverts, and a chain with
+an odd number of flops shows its input inverted at ``scan_out``.
+
+.. list-table:: Scan chains, final run (``scan_chains.txt``)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Output
+   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
+     - ``clk_sample``
+     - 388 each
+     - not inverted
+   * - 2, 4, 7, 9, 12, 14
+     - ``clk_sample``
+     - 389 each
+     - inverted
+   * - 15
+     - ``clk_fabric``
+     - 96
+     - not inverted
+
+The chains hold 5,922 flops. A full load at 10 ns takes 389 shift cycles
+(3.89 us). The ECO revision stitches its two new flops into ``clk_sample``
+chains, which changes the length and polarity of each chain that takes one.
+Its own scan report gives its chains.
+
+Loading tables and coefficients
+-------------------------------
+
+The LO tables and the filter coefficients sit in SRAMs that no reset clears,
+so software loads them after power-up and after any ``rst_sample_n`` that
+came during a table or coefficient write (Trumpeter-DCR interface, section
+Requests that meet). Both are loaded through the AHB-Lite slave while
+``CTRL.RUN`` is clear. While it is set, every table or coefficient access is
+answered with ERROR.
+
+.. list-table:: Memory windows (Trumpeter-DCR interface, section Register map)
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Window
+     - Addresses
+     - Contents
+   * - ``LO_TABLE[k]``
+     - 0x400 to 0x7FC
+     - 256 entries, cosine in bits 31:16 and sine in bits 15:0. A write goes
+       to all four lanes, or to lane ``LO_LANE.LANE`` alone with
+       ``LO_LANE.WRITE_ONE`` set. A read comes from lane ``LO_LANE.LANE``.
+   * - ``COEF[n]``
+     - 0x100 to 0x27C
+     - 96 coefficients at ``TAPS_PER_BRANCH`` = 3 (``INFO`` gives the count),
+       16 bits each in bits 15:0.
+
+A start-up sequence writes the 256 table entries, the 96 coefficients,
+``OUT_SHIFT`` and the start registers, and then sets ``CTRL.RUN``. Each
+access takes 5 to 8 ``clk_fabric`` cycles with both clocks at speed, and a
+coefficient write one or two more, so the load takes about 3,000
+``clk_fabric`` cycles (6 us), an estimate from those cycle counts.
+
+SRAM models and estimates
+-------------------------
+
+The 16 SRAMs (twelve ``fakeram7_128x64``, four ``fakeram7_256x32``) have
+typical-only Liberty views (218 ps clock to output, derated by 10% each way)
+and no layout in the kit. It follows that:
+
+* The GDS holds them as empty cells, which the chip's stream must fill or
+  keep as black boxes, and LVS traced metal to their LEF pins only.
+* Every timing figure on an SRAM path is an estimate. The block's worst hold
+  slack (+5.3 ps at FF, into the address and data pins of delay bank 5) is
+  one. Its worst setup slack (+8.7 ps at SS) is on a path between registers.
+* Power (124.6 mW) and the IR drop figures are estimates, resting on the
+  SRAMs' Liberty power with 1.5 mW added to each.
+* The DRC deck saw only the sampled windows of the die (69 of 345).
+
+The models' port arcs hold no SRAM delay, so they are not estimates in this
+sense. Like all of the block's timing, they rest on one extraction for every
+corner.
+
+ECO revision
+------------
+
+The ECO revision adds ``CTRL.TRIANGLE`` (``CTRL`` bit 1), which makes every
+second trigger keep the live frequency and negate the rate. It is built from
+the base revision's routed database by the ECO flow, with at most 400
+instances added or moved. Pins, pin order, outline, macros, the clock tree and
+the placement of the base cells stay as they are, so the ECO revision's
+abstract has the base's pins and outline, and the bump pattern holds for
+both. Its timing models, SDC, netlist, parasitics and scan chains are its own
+and come from its own views.
+
+In the base revision ``CTRL.TRIANGLE`` is reserved and reads zero
+(Trumpeter-DCR interface, section Register map), so the base runs up-chirp
+only whatever software writes there. Software selects the triangular waveform
+by setting the bit on the ECO revision. Its exact behaviour, including the
+bit's read-back and what happens when it changes during a run, is given in
+the Trumpeter-DCR specification, section ECO provision.
