@@ -1,8 +1,8 @@
 Trial placement
 ===============
 
-Runs: ``make place THREADS=8`` at T = 4 (commit 1d73921) and at T = 3 (the
-commit that sets T = 3), each from synthesis through scan mapping and chain
+Runs: ``make place THREADS=8`` at T = 4 (commit 1d73921) and at T = 3 (commit
+c106b6b), each from synthesis through scan mapping and chain
 stitching, floorplan, power grid, global placement with timing-driven
 repair, and detailed placement. The flow reads ``constraints/flow.sdc``, which
 holds the functional clocks and leaves ``scan_en`` and ``test_mode`` free.

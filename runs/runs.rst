@@ -40,7 +40,7 @@ typical-only views and are estimates.
      - 11,906 (98,061 instances with taps and repair)
      - Trial placement
    * - trial placement, T = 3
-     - see the README
+     - c106b6b
      - detailed placement
      - -29.6
      - -9,814
@@ -60,7 +60,7 @@ typical-only views and are estimates.
      - 372 instances added or rewired (estimate)
      - Triangle ECO trial
    * - ECO trial synthesis, restructured recursion
-     - the commit that restructures the recursion
+     - 0b36e62
      - synthesis of the changed units
      - 
      - 
