@@ -14,7 +14,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 # the README's test command
-.PHONY: ci ci_model ci_function ci_flow formal formal_induction eco_trial
+.PHONY: ci ci_model ci_function ci_flow formal formal_induction eco_trial eco_region
 .PHONY: all synth scan floorplan pdn global_place detail_place place check_floorplan core_size times clean FORCE
 .PHONY: cts global_route detail_route route eco final gds clock_report
 
@@ -179,6 +179,13 @@ formal_induction: formal
 # trial synthesis of the triangle ECO against its instance limit
 eco_trial:
 	python3 eco/trial_count.py
+
+# room for the ECO's new cells in the chirp region of the final layout, against the trial's count
+ECO_CELLS ?= 220
+REGION_DB ?= $(BUILD)/final.odb
+eco_region:
+	@test -f $(REGION_DB) || { echo "no database $(REGION_DB)"; exit 1; }
+	ECO_CELLS=$(ECO_CELLS) REGION_DB=$(REGION_DB) $(OPENROAD) flow/eco_region.tcl
 
 # the project's own sign-off scripts, on the final netlist and database unless others are named
 .PHONY: scan_flush reset_xcheck vt_share netlist
