@@ -180,7 +180,10 @@ ignore writes.
      - rw
      - sample
      - Bit 0 ``RUN``: the datapath runs and owns the memories. Bit 1
-       ``TRIANGLE``: reserved, reads zero.
+       ``TRIANGLE``: in the base revision reserved, reads zero. In the ECO
+       revision it is read and written with ``RUN``, and while it is set
+       every second trigger keeps the frequency and negates the rate
+       (Trumpeter-DCR specification, section ECO provision).
    * - 0x004
      - ``STATUS``
      - ro

@@ -456,19 +456,81 @@ sample reset synchronizer is bypassed.
 ECO provision
 -------------
 
-The planned ECO adds ``CTRL.TRIANGLE``. With it set, every second trigger
-keeps the live frequency instead of reloading F0, and negates the rate until
-the next trigger, while the phase still reloads from P0. With it clear
-nothing changes.
+The ECO revision adds ``CTRL.TRIANGLE``, which lets up-chirps and down-chirps
+take turns on successive triggers. With the bit clear, the ECO revision
+behaves exactly as the base revision at every port and register. In the base
+revision the bit is reserved and reads zero.
+
+Triangle chirp
+~~~~~~~~~~~~~~
+
+With ``TRIANGLE`` set, the triggers alternate between ordinary and reversing
+ones. An ordinary trigger restarts the chirp from (P0, F0, R0) as in the base
+revision. On a reversing trigger the operands of the trigger's word are
+(A, B, C) = (P0, F, -R0), where F is the frequency that the word would have
+had without the trigger. The following words run on the recursion, so
+R = -R0 until the next trigger. The phase reloads, the frequency carries on
+from its live value and the rate changes sign. A reversing trigger always
+follows an ordinary one in the same run, where R = R0, so the rate is exactly
+negated.
+
+With triggers L words apart and S = 4L, the phase advances by F0 + s R0 from
+sample s of an up half and by F0 + (S - s) R0 from sample s of a down half,
+counting samples from each trigger. The frequency therefore rises from F0 to
+F0 + S R0 and falls back to F0 in a symmetric triangle, while the phase
+restarts from P0 at every trigger.
+
+A trigger reverses when ``TRIANGLE`` is set for its word, the trigger before
+it was ordinary and ``TRIANGLE`` was set for every word from that trigger's
+word to this one, with no stop or sample reset between them. Every other
+trigger is ordinary. It follows that:
+
+* The first trigger after ``CTRL.RUN`` rises, after a sample reset and after
+  ``TRIANGLE`` is set is ordinary. The second reverses, the third is
+  ordinary, and so on.
+* Triggers while ``TRIANGLE`` is clear are ordinary and are not counted.
+  Clearing the bit discards the count, so the count starts afresh when it is
+  set again. A down-chirp that is running when the bit is cleared continues
+  until the next trigger.
+* When ``CTRL.RUN`` falls, the count is cleared with the rest of the chirp
+  state. ``TRIANGLE`` keeps its value, so a run started with it set begins
+  with an ordinary trigger.
+* A sample reset clears ``TRIANGLE`` and the count. A fabric reset affects
+  neither.
+* Triggers on consecutive words each count. After an ordinary trigger on
+  word w, a reversing trigger on word w + 1 gives (A, B, C) =
+  (P0, F0 + 4 R0, -R0), and an ordinary trigger on word w + 2 restarts the
+  up-chirp.
+
+``TRIANGLE`` for a word is the bit's value in the sample domain on the edge
+that samples the word at the pins, the rule by which the word sampled on the
+rising edge of ``CTRL.RUN`` is word 0. A ``CTRL`` write therefore takes effect
+from the word sampled on the edge at which the register changes, and it sets
+``RUN`` and ``TRIANGLE`` together, so a run can start with ``TRIANGLE`` set. A
+trigger on a word sampled before the ``clk_fabric`` edge that accepts the
+write sees the old value, and one sampled after the edge that completes the
+transfer sees the new value. A trigger in between may see either, because the
+write crosses the request channel.
+
+Implementation
+~~~~~~~~~~~~~~
 
 The state registers load the start values on the edge before the trigger's
 word, so the ECO changes only those loads. On a reversing trigger the
 frequency register takes its ordinary recursion F = B + 4C in place of F0,
-and the rate register takes -R0 = ~R0 + 1. The incrementer works on the static
-start register, outside the recursion, and the following words use R = -R0
-with no correction, so the negation is exact on every word. A toggle flop,
-which flips on each trigger while ``TRIANGLE`` is set, selects every second
-trigger, and ``TRIANGLE`` itself is the second new flop.
+and the rate register takes -R0 = ~R0 + 1. The incrementer works on the
+static start register, outside the recursion, and the following words use
+R = -R0 with no correction, so the negation is exact on every word.
+
+Two flops are added. ``triangle`` in ``dcr_registers`` holds the bit on the
+registers' clock. The toggle ``second_trigger`` in ``dcr_chirp`` sits on the
+chirp's gated clock. It is cleared while the sample reset is asserted, while
+``CTRL.RUN`` is clear and while ``TRIANGLE`` is clear, and otherwise flips on
+every trigger. A trigger reverses when the toggle and ``TRIANGLE`` are both
+set. The bit enters this select as well as the toggle's clear so that
+clearing it acts on the same word as setting it. The idle gate stays open for
+the edge after ``CTRL.RUN`` falls, so the toggle is always clear when a run
+starts.
 
 With the operand multiplexers of the first landed form, the same ECO needed
 the one's complement of R0 in the operands and constant corrections of +1, +3,
