@@ -98,18 +98,32 @@ def unpack_word(word):
 
 # chirp generator
 
+# a trigger reverses when triangle is set for its word, the trigger before it was ordinary and triangle has stayed
+# set since
 class Chirp:
     def __init__(self, start_phase, start_freq, rate):
         self.start = (start_phase & PHASE_MASK, start_freq & PHASE_MASK, rate & PHASE_MASK)
+        self.stop()
+
+    # RUN falling, and a sample reset
+    def stop(self):
         self.phase = 0
         self.freq = 0
         self.rate = 0
+        self.second_trigger = False
 
-    def step(self, trigger):
-        if trigger:
-            a, b, c = self.start
+    def reverses(self, trigger, triangle=False):
+        return bool(trigger and triangle and self.second_trigger)
+
+    def step(self, trigger, triangle=False):
+        start_phase, start_freq, rate = self.start
+        if self.reverses(trigger, triangle):
+            a, b, c = start_phase, self.freq, -rate & PHASE_MASK
+        elif trigger:
+            a, b, c = start_phase, start_freq, rate
         else:
             a, b, c = self.phase, self.freq, self.rate
+        self.second_trigger = bool(triangle) and self.second_trigger != bool(trigger)
         lanes = [(a + j * b + j * (j - 1) // 2 * c) & PHASE_MASK for j in range(LANES)]
         self.phase = (a + 4 * b + 6 * c) & PHASE_MASK
         self.freq = (b + 4 * c) & PHASE_MASK
@@ -243,13 +257,23 @@ class RunResult:
     mixer_saturations: int
 
 
-def front_end(words, triggers, config):
+# CTRL.TRIANGLE for each word, from one value or a list
+def triangle_flags(triangle, count):
+    if triangle is None or isinstance(triangle, bool):
+        return [bool(triangle)] * count
+    flags = [bool(flag) for flag in triangle]
+    if len(flags) != count:
+        raise ValueError(f"{len(flags)} TRIANGLE values for {count} words")
+    return flags
+
+
+def front_end(words, triggers, config, triangle=None):
     chirp = Chirp(config.start_phase, config.start_freq, config.rate)
     samples = []
     phases = []
     saturations = 0
-    for word, trigger in zip(words, triggers, strict=True):
-        lane_phases = chirp.step(trigger)
+    for word, trigger, flag in zip(words, triggers, triangle_flags(triangle, len(words)), strict=True):
+        lane_phases = chirp.step(trigger, flag)
         for sample, phase in zip(unpack_word(word), lane_phases):
             c, s = lo_lookup(phase, config.table)
             i, q, saturated = mix(sample, c, s)
@@ -260,7 +284,7 @@ def front_end(words, triggers, config):
 
 
 # outputs m = TAPS_PER_BRANCH - 1 onward of a run whose word 0 is words[0]
-def run(words, triggers, config):
+def run(words, triggers, config, triangle=None):
     words = list(words)
     triggers = [bool(trigger) for trigger in triggers]
     if len(words) % WORDS_PER_FRAME:
@@ -271,7 +295,7 @@ def run(words, triggers, config):
     if not all(-32768 <= h <= 32767 for h in config.coefficients):
         raise ValueError("coefficients are 16-bit signed values")
 
-    samples, phases, saturations = front_end(words, triggers, config)
+    samples, phases, saturations = front_end(words, triggers, config, triangle)
     frames = len(words) // WORDS_PER_FRAME
     markers = marker_flags(triggers, taps_per_branch, frames)
 
@@ -285,14 +309,15 @@ def run(words, triggers, config):
 
 
 # outputs r = 0, 1, ... of a stream whose word 0 is the first word of frame lead_frames of a run
-def stream(words, triggers, config, lead_frames=None):
+def stream(words, triggers, config, lead_frames=None, triangle=None):
     taps_per_branch = config.taps_per_branch
     if lead_frames is None:
         lead_frames = taps_per_branch - 1
     if lead_frames < taps_per_branch - 1:
         raise ValueError("the stream starts at frame TAPS_PER_BRANCH - 1 or later")
     lead_words = WORDS_PER_FRAME * lead_frames
-    result = run([0] * lead_words + list(words), [False] * lead_words + list(triggers), config)
+    flags = [False] * lead_words + triangle_flags(triangle, len(words))
+    result = run([0] * lead_words + list(words), [False] * lead_words + list(triggers), config, flags)
     outputs = [
         Output(output.index - lead_frames, output.i, output.q, output.marker, output.saturated)
         for output in result.outputs

@@ -422,6 +422,243 @@ def test_stream_outputs_see_zero_before_the_stream():
     assert [o.i for o in outputs] == [response[63], response[127], response[191], response[255], 0, 0]
 
 
+# triangle chirp
+
+def step_words(chirp, triggers, triangle):
+    words = []
+    for trigger, flag in zip(triggers, triangle, strict=True):
+        reverses = chirp.reverses(trigger, flag)
+        words.append((reverses, chirp.step(trigger, flag)))
+    return words
+
+
+def trigger_words(count, words):
+    triggers = [False] * count
+    for word in words:
+        triggers[word] = True
+    return triggers
+
+
+def triangle_closed_form(triggers, start_phase, start_freq, rate):
+    phases = []
+    start = None
+    count = 0
+    for word, trigger in enumerate(triggers):
+        if trigger:
+            if count % 2:
+                peak = (start_freq + 4 * (word - start) * rate) & PHASE_MASK
+                slope = -rate
+            else:
+                peak = start_freq
+                slope = rate
+            start = word
+            count += 1
+        for lane in range(4):
+            if start is None:
+                phases.append(0)
+            else:
+                s = 4 * (word - start) + lane
+                phases.append((start_phase + s * peak + s * (s - 1) // 2 * slope) & PHASE_MASK)
+    return phases
+
+
+# the frequency of each sample, from the lane phases of each word
+def sample_frequencies(words):
+    frequencies = []
+    for lanes in words:
+        b = (lanes[1] - lanes[0]) & PHASE_MASK
+        c = (lanes[2] - 2 * lanes[1] + lanes[0]) & PHASE_MASK
+        frequencies += [(b + j * c) & PHASE_MASK for j in range(4)]
+    return frequencies
+
+
+@pytest.mark.parametrize("seed", range(4))
+def test_triangle_clear_is_the_base(seed):
+    generator = random.Random(100 + seed)
+    start = [generator.getrandbits(48) for _ in range(3)]
+    triggers = [generator.random() < 0.05 for _ in range(2000)]
+    triggers[700:704] = [True] * 4
+    chirp = model.Chirp(*start)
+    phases = []
+    for trigger in triggers:
+        assert not chirp.reverses(trigger, False)
+        phases += chirp.step(trigger, False)
+        assert not chirp.second_trigger
+    assert phases == closed_form_phases(triggers, *start)
+
+    config = Config(*start, 18, model.random_coefficients(3, seed))
+    words = [model.pack_word([generator.randint(-2048, 2047) for _ in range(4)]) for _ in range(16 * 8)]
+    base = model.run(words, triggers[:len(words)], config)
+    assert model.run(words, triggers[:len(words)], config, triangle=False) == base
+    assert model.run(words, triggers[:len(words)], config, triangle=[False] * len(words)) == base
+
+
+def test_first_reversing_trigger_by_hand():
+    chirp = model.Chirp(0x100, 0x10, 0x2)
+    words = step_words(chirp, trigger_words(10, [0, 3]), [True] * 10)
+    assert [reverses for reverses, _ in words] == [False, False, False, True] + [False] * 6
+    assert [lanes for _, lanes in words[:5]] == [
+        [0x100, 0x110, 0x122, 0x136],
+        [0x14C, 0x164, 0x17E, 0x19A],
+        [0x1B8, 0x1D8, 0x1FA, 0x21E],
+        [0x100, 0x128, 0x14E, 0x172],
+        [0x194, 0x1B4, 0x1D2, 0x1EE],
+    ]
+
+    # sample-0 frequency of each word: up by 4 R0 a word, then down past zero, wrapping
+    chirp = model.Chirp(0x100, 0x10, 0x2)
+    frequencies = []
+    rates = []
+    for word, trigger in enumerate(trigger_words(12, [0, 3])):
+        chirp.step(trigger, True)
+        frequencies.append(chirp.freq)
+        rates.append(chirp.rate)
+    assert frequencies == [0x18, 0x20, 0x28, 0x20, 0x18, 0x10, 0x08, 0x00,
+                           PHASE_MASK - 7, PHASE_MASK - 15, PHASE_MASK - 23, PHASE_MASK - 31]
+    assert rates == [2, 2, 2] + [PHASE_MASK - 1] * 9
+
+
+def test_triggers_on_consecutive_words_by_hand():
+    chirp = model.Chirp(0x1000, 0x100, 0x10)
+    words = step_words(chirp, trigger_words(9, [4, 5, 6, 7]), [True] * 9)
+    assert [reverses for reverses, _ in words] == [False] * 5 + [True, False, True, False]
+    up = [0x1000, 0x1100, 0x1210, 0x1330]
+    down = [0x1000, 0x1140, 0x1270, 0x1390]
+    assert [lanes for _, lanes in words] == [[0] * 4] * 4 + [up, down, up, down, [0x14A0, 0x15A0, 0x1690, 0x1770]]
+    assert (chirp.freq, chirp.rate) == (0x100 - 4 * 0x10, PHASE_MASK - 0xF)
+
+
+@pytest.mark.parametrize("spacing", [1, 2, 3, 7, 16, 37, 250])
+def test_alternating_triggers_at_several_spacings(spacing):
+    generator = random.Random(spacing)
+    start = [generator.getrandbits(48) for _ in range(3)]
+    lead = 5
+    count = lead + 6 * spacing + 3
+    triggers = trigger_words(count, range(lead, count, spacing))
+    chirp = model.Chirp(*start)
+    words = step_words(chirp, triggers, [True] * count)
+    phases = [phase for _, lanes in words for phase in lanes]
+    assert phases == triangle_closed_form(triggers, *start)
+    reversing = [word for word, (reverses, _) in enumerate(words) if reverses]
+    assert reversing == list(range(lead + spacing, count, 2 * spacing))
+
+    # the down half runs the up half's sample frequencies backwards from one step above its last, and the
+    # recursion ends the down half on the start frequency
+    frequencies = sample_frequencies([lanes for _, lanes in words])
+    samples = 4 * spacing
+    up = frequencies[4 * lead:4 * lead + samples]
+    down = frequencies[4 * lead + samples:4 * lead + 2 * samples]
+    assert up == [(start[1] + s * start[2]) & PHASE_MASK for s in range(samples)]
+    assert down == [(start[1] + samples * start[2]) & PHASE_MASK] + up[:0:-1]
+    assert frequencies[4 * lead + 2 * samples:4 * lead + 3 * samples] == up
+    chirp = model.Chirp(*start)
+    for word in range(lead + 2 * spacing):
+        chirp.step(triggers[word], True)
+    assert chirp.freq == start[1]
+
+
+def test_triangle_set_mid_run():
+    start = (0x0123_4567_89AB, 0x0000_0100_0000, 0x0000_0000_1000)
+    triggers = trigger_words(60, [2, 10, 20, 30, 40])
+
+    def reversing(first_set):
+        chirp = model.Chirp(*start)
+        triangle = [word >= first_set for word in range(60)]
+        return [word for word, (reverses, _) in enumerate(step_words(chirp, triggers, triangle)) if reverses]
+
+    assert reversing(8) == [20, 40]
+    assert reversing(10) == [20, 40]
+    assert reversing(11) == [30]
+    assert reversing(41) == []
+
+    chirp = model.Chirp(*start)
+    words = step_words(chirp, triggers, [word >= 8 for word in range(60)])
+    assert words[20][1][1] - words[20][1][0] == start[1] + 40 * start[2]
+    assert (words[20][1][2] - 2 * words[20][1][1] + words[20][1][0]) & PHASE_MASK == -start[2] & PHASE_MASK
+
+
+def test_triangle_cleared_mid_run():
+    start = (0x7000_0000_0000, 0x0010_0000_0000, 0x0000_0100_0000)
+    triggers = trigger_words(60, [0, 10, 20, 30, 40, 50])
+
+    def run_with(clear_words):
+        chirp = model.Chirp(*start)
+        triangle = [word not in clear_words for word in range(60)]
+        words = step_words(chirp, triggers, triangle)
+        return [word for word, (reverses, _) in enumerate(words) if reverses], words
+
+    assert run_with(set())[0] == [10, 30, 50]
+    assert run_with(set(range(25, 35)))[0] == [10, 50]
+    assert run_with({30})[0] == [10, 50]
+    assert run_with({29})[0] == [10, 40]
+    assert run_with({31})[0] == [10, 30, 50]
+
+    # clearing inside a down half leaves it running until the next trigger, which is ordinary
+    reversing, words = run_with(set(range(15, 60)))
+    assert reversing == [10]
+    phases = [phase for _, lanes in words for phase in lanes]
+    assert phases[:4 * 20] == triangle_closed_form(triggers[:20], *start)
+    assert phases[4 * 20:] == closed_form_phases(triggers, *start)[4 * 20:]
+
+
+def test_run_falling_restarts_the_count():
+    start = (0x1000, 0x100, 0x10)
+    chirp = model.Chirp(*start)
+    step_words(chirp, trigger_words(6, [1]), [True] * 6)
+    assert chirp.second_trigger
+
+    # the first trigger of the next run is ordinary although TRIANGLE stays set
+    chirp.stop()
+    assert (chirp.phase, chirp.freq, chirp.rate, chirp.second_trigger) == (0, 0, 0, False)
+    words = step_words(chirp, trigger_words(8, [3, 5]), [True] * 8)
+    assert [word for word, (reverses, _) in enumerate(words) if reverses] == [5]
+    assert [lanes for _, lanes in words[:4]] == [[0] * 4] * 3 + [[0x1000, 0x1100, 0x1210, 0x1330]]
+    assert words == step_words(model.Chirp(*start), trigger_words(8, [3, 5]), [True] * 8)
+
+
+def test_reset_returns_to_the_base():
+    generator = random.Random(21)
+    start = [generator.getrandbits(48) for _ in range(3)]
+    triggers = trigger_words(400, range(3, 400, 17))
+    chirp = model.Chirp(*start)
+    step_words(chirp, triggers[:25], [True] * 25)
+    assert not chirp.second_trigger and chirp.rate == -start[2] & PHASE_MASK
+
+    # a reset clears CTRL, so the next run has TRIANGLE clear until it is written
+    chirp.stop()
+    phases = [phase for _, lanes in step_words(chirp, triggers, [False] * 400) for phase in lanes]
+    assert phases == closed_form_phases(triggers, *start)
+
+
+@pytest.mark.parametrize("taps_per_branch", ALL_TAPS)
+def test_triangle_run_outputs(taps_per_branch):
+    generator = random.Random(30 + taps_per_branch)
+    frames = taps_per_branch + 8
+    words = [model.pack_word([generator.randint(-2048, 2047) for _ in range(4)]) for _ in range(16 * frames)]
+    config = Config(generator.getrandbits(48), generator.getrandbits(48), generator.getrandbits(48), 18,
+                    model.random_coefficients(taps_per_branch, 9))
+    second = 16 * (taps_per_branch + 3) + 5
+    triggers = trigger_words(len(words), [7, second])
+    base = model.run(words, triggers, config)
+    triangle = model.run(words, triggers, config, triangle=True)
+    assert triangle.phases == triangle_closed_form(triggers, config.start_phase, config.start_freq, config.rate)
+    assert triangle.phases[:4 * second] == base.phases[:4 * second]
+    assert triangle.phases[4 * second] == base.phases[4 * second]
+    assert triangle.phases[4 * second + 1] != base.phases[4 * second + 1]
+
+    # outputs whose window ends before the reversing word are unchanged, and the later ones are not
+    reversal_frame = second // 16
+    before = [o for o in triangle.outputs if o.index < reversal_frame]
+    assert before == [o for o in base.outputs if o.index < reversal_frame]
+    assert all(o != b for o, b in zip(triangle.outputs, base.outputs) if o.index >= reversal_frame)
+
+    single = trigger_words(len(words), [7])
+    assert model.run(words, single, config, triangle=True) == model.run(words, single, config)
+
+    lead = model.stream(words, triggers, config, triangle=True)
+    assert lead.phases == triangle_closed_form(triggers, config.start_phase, config.start_freq, config.rate)
+
+
 # committed vectors
 
 def test_committed_cases_match_the_model():
