@@ -14,7 +14,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 # the README's test command
-.PHONY: ci ci_model ci_function ci_flow formal formal_induction eco_trial eco_region
+.PHONY: ci ci_model ci_function ci_flow formal formal_induction eco_trial eco_rtl eco_region
 .PHONY: all synth scan floorplan pdn global_place detail_place place check_floorplan core_size times clean FORCE
 .PHONY: cts global_route detail_route route eco final gds clock_report
 
@@ -176,8 +176,19 @@ formal:
 formal_induction: formal
 	cd formal && sby -f --prefix ../build/formal/chirp_equiv chirp_equiv.sby induction
 
+# the triangle ECO's RTL: the frozen RTL copied and patched, never in place
+# a hunk that needs fuzz or an offset fails, since the patch must match the frozen RTL exactly
+ECO_DIR := build/eco
+ECO_PATCH ?= eco/triangle.patch
+eco_rtl:
+	rm -rf $(ECO_DIR)/rtl
+	mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_DIR)/rtl
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_DIR) -i $(abspath $(ECO_PATCH)) | tee $(ECO_DIR)/patch.log
+	! grep -Ei 'offset|fuzz|hunk' $(ECO_DIR)/patch.log
+
 # trial synthesis of the triangle ECO against its instance limit
-eco_trial:
+eco_trial: eco_rtl
 	python3 eco/trial_count.py
 
 # room for the ECO's new cells in the chirp region of the final layout, against the trial's count

@@ -537,8 +537,9 @@ the one's complement of R0 in the operands and constant corrections of +1, +3,
 +6 and +4 in the lane and recursion adders, which are the tightest
 single-cycle paths. The trial synthesis of the ECO counts its added and
 rewired instances against the limit of 400 (``make eco_trial``). On the
-frozen RTL it gives 218, an estimate. The trial is repeated with placed
-slow-corner timing before the ECO is taken.
+frozen RTL it gives 211 (163 new cells, two of them flops, and 48 rewired),
+an estimate. The trial is repeated with placed slow-corner timing before the
+ECO is taken.
 
 The base layout keeps lower placement density around the chirp generator and
 no spare gates.

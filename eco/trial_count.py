@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import os
 import re
-import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -96,10 +95,8 @@ def delta_cells():
 
 def main():
     patched = BUILD / "rtl"
-    if patched.exists():
-        shutil.rmtree(patched)
-    shutil.copytree(ROOT / "rtl", patched)
-    subprocess.run(["patch", "-s", "-p1", "-d", str(BUILD), "-i", str(ROOT / "eco" / "triangle.patch")], check=True)
+    if not (patched / "dcr_chirp.sv").is_file():
+        sys.exit(f"no patched RTL in {patched}: run make eco_rtl")
 
     total = 0
     for unit in UNITS:

@@ -1,7 +1,8 @@
-diff -u a/rtl/dcr.sv b/rtl/dcr.sv
---- a/rtl/dcr.sv	2026-12-25 09:22:59.619073249 +0000
-+++ b/rtl/dcr.sv	2026-12-25 09:22:59.696466906 +0000
-@@ -29,6 +29,7 @@
+diff --git a/rtl/dcr.sv b/rtl/dcr.sv
+index 5d77951..cdf233d 100644
+--- a/rtl/dcr.sv
++++ b/rtl/dcr.sv
+@@ -29,6 +29,7 @@ module dcr
  
    logic                                           rst;
    logic                                           run;
@@ -9,7 +10,7 @@ diff -u a/rtl/dcr.sv b/rtl/dcr.sv
    logic [PHASE_BITS-1:0]                          start_phase;
    logic [PHASE_BITS-1:0]                          start_freq;
    logic [PHASE_BITS-1:0]                          rate;
-@@ -157,6 +158,7 @@
+@@ -157,6 +158,7 @@ module dcr
      .register_rdata (register_rdata),
      .sat_set        (sat_set),
      .run            (run),
@@ -17,7 +18,7 @@ diff -u a/rtl/dcr.sv b/rtl/dcr.sv
      .start_phase    (start_phase),
      .start_freq     (start_freq),
      .rate           (rate),
-@@ -211,6 +213,7 @@
+@@ -211,6 +213,7 @@ module dcr
      .run         (run),
      .scan_en     (scan_en),
      .trigger     (capture_trig),
@@ -25,10 +26,11 @@ diff -u a/rtl/dcr.sv b/rtl/dcr.sv
      .start_phase (start_phase),
      .start_freq  (start_freq),
      .rate        (rate),
-diff -u a/rtl/dcr_chirp.sv b/rtl/dcr_chirp.sv
---- a/rtl/dcr_chirp.sv	2026-12-25 09:22:59.618976502 +0000
-+++ b/rtl/dcr_chirp.sv	2026-12-25 09:22:59.696127343 +0000
-@@ -6,6 +6,7 @@
+diff --git a/rtl/dcr_chirp.sv b/rtl/dcr_chirp.sv
+index 586b144..acd332f 100644
+--- a/rtl/dcr_chirp.sv
++++ b/rtl/dcr_chirp.sv
+@@ -6,6 +6,7 @@ module dcr_chirp
    input  logic                              run,
    input  logic                              scan_en,
    input  logic                              trigger,
@@ -36,20 +38,22 @@ diff -u a/rtl/dcr_chirp.sv b/rtl/dcr_chirp.sv
    input  logic [PHASE_BITS-1:0]             start_phase,
    input  logic [PHASE_BITS-1:0]             start_freq,
    input  logic [PHASE_BITS-1:0]             rate,
-@@ -20,6 +21,8 @@
+@@ -20,6 +21,9 @@ module dcr_chirp
    logic [PHASE_BITS-1:0]          phase_state;
    logic [PHASE_BITS-1:0]          freq_state;
    logic [PHASE_BITS-1:0]          rate_state;
 +  logic                           second_trigger;
 +  logic                           reverse;
++  logic [PHASE_BITS-1:0]          negated_rate;
    logic [PHASE_BITS-1:0]          operand_a;
    logic [PHASE_BITS-1:0]          operand_b;
    logic [PHASE_BITS-1:0]          operand_c;
-@@ -112,6 +115,16 @@
+@@ -112,6 +116,18 @@ module dcr_chirp
    // frequency recursion, b + 4c
    assign next_freq = operand_b + rate_times4;
  
-+  // every second trigger keeps the live frequency and negates the rate
++  // reversing trigger
++  // the select also takes triangle itself, so that clearing it acts on the same word as setting it
 +  always_ff @(posedge gclk) begin
 +    if (rst || !run || !triangle)
 +      second_trigger <= 1'b0;
@@ -57,26 +61,28 @@ diff -u a/rtl/dcr_chirp.sv b/rtl/dcr_chirp.sv
 +      second_trigger <= ~second_trigger;
 +  end
 +
-+  assign reverse = trigger & second_trigger;
++  assign reverse = trigger & triangle & second_trigger;
++  assign negated_rate = ~rate + 1'b1;
 +
    // chirp state
-   // The start values are loaded on the edge before the trigger's word, so that no multiplexer sits in front of the
-   // adders.
-@@ -120,6 +133,10 @@
-       phase_state <= '0;
-       freq_state <= '0;
+   // load the start values on the edge before the trigger's word to keep multiplexers out of the adder path
+   always_ff @(posedge gclk) begin
+@@ -121,8 +137,8 @@ module dcr_chirp
        rate_state <= '0;
-+    end else if (reverse) begin
-+      phase_state <= start_phase;
-+      freq_state <= next_freq;
-+      rate_state <= ~rate + 1'b1;
      end else if (trigger) begin
        phase_state <= start_phase;
-       freq_state <= start_freq;
-diff -u a/rtl/dcr_registers.sv b/rtl/dcr_registers.sv
---- a/rtl/dcr_registers.sv	2026-12-25 09:22:59.619050375 +0000
-+++ b/rtl/dcr_registers.sv	2026-12-25 09:22:59.696255675 +0000
-@@ -12,6 +12,7 @@
+-      freq_state <= start_freq;
+-      rate_state <= rate;
++      freq_state <= reverse ? next_freq : start_freq;
++      rate_state <= reverse ? negated_rate : rate;
+     end else begin
+       phase_state <= next_phase;
+       freq_state <= next_freq;
+diff --git a/rtl/dcr_registers.sv b/rtl/dcr_registers.sv
+index b183812..cd682bb 100644
+--- a/rtl/dcr_registers.sv
++++ b/rtl/dcr_registers.sv
+@@ -12,6 +12,7 @@ module dcr_registers
    output logic [31:0]           register_rdata,
    input  logic                  sat_set,
    output logic                  run,
@@ -84,7 +90,7 @@ diff -u a/rtl/dcr_registers.sv b/rtl/dcr_registers.sv
    output logic [PHASE_BITS-1:0] start_phase,
    output logic [PHASE_BITS-1:0] start_freq,
    output logic [PHASE_BITS-1:0] rate,
-@@ -49,6 +50,7 @@
+@@ -48,6 +49,7 @@ module dcr_registers
    always_ff @(posedge clk) begin
      if (rst) begin
        run <= 1'b0;
@@ -92,7 +98,7 @@ diff -u a/rtl/dcr_registers.sv b/rtl/dcr_registers.sv
        start_phase <= '0;
        start_freq <= '0;
        rate <= '0;
-@@ -57,7 +59,10 @@
+@@ -56,7 +58,10 @@ module dcr_registers
        write_one <= 1'b0;
      end else if (write) begin
        case (index)
@@ -104,7 +110,7 @@ diff -u a/rtl/dcr_registers.sv b/rtl/dcr_registers.sv
          PHASE_LO: start_phase[31:0] <= request_wdata;
          PHASE_HI: start_phase[47:32] <= request_wdata[15:0];
          FREQ_LO: start_freq[31:0] <= request_wdata;
-@@ -86,7 +91,10 @@
+@@ -85,7 +90,10 @@ module dcr_registers
    always_comb begin
      register_rdata = '0;
      case (index)

@@ -32,7 +32,7 @@ module triangle_delta
       second_trigger <= ~second_trigger;
   end
 
-  assign reverse = trigger & second_trigger;
+  assign reverse = trigger & triangle & second_trigger;
 
   // frequency keeps its recursion, rate loads the negated start rate
   assign load_start_freq = trigger & ~reverse;
