@@ -14,7 +14,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 # the README's test command
-.PHONY: ci ci_model ci_function ci_flow formal formal_induction eco_trial eco_rtl eco_region
+.PHONY: ci ci_model ci_function ci_flow formal formal_induction eco_trial eco_rtl eco_formal eco_region
 .PHONY: all synth scan floorplan pdn global_place detail_place place check_floorplan core_size times clean FORCE
 .PHONY: cts global_route detail_route route eco final gds clock_report
 
@@ -153,6 +153,7 @@ ci_model:
 	python3 -m pytest model -q
 	python3 model/gen_cases.py --check
 	$(MAKE) formal
+	$(MAKE) eco_formal
 
 ci_function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
@@ -186,6 +187,15 @@ eco_rtl:
 	cp -r rtl $(ECO_DIR)/rtl
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_DIR) -i $(abspath $(ECO_PATCH)) | tee $(ECO_DIR)/patch.log
 	! grep -Ei 'offset|fuzz|hunk' $(ECO_DIR)/patch.log
+
+# the patched RTL with TRIANGLE held at 0 equals the frozen RTL, by k-induction with z3 for the 48-bit sums
+ECO_FORMAL_RTL ?= $(ECO_DIR)/rtl
+eco_formal: eco_rtl
+	mkdir -p build/formal/eco
+	for unit in dcr_registers dcr_chirp; do \
+	  sed "s/^module $$unit\b/module $${unit}_eco/" $(ECO_FORMAL_RTL)/$$unit.sv > build/formal/eco/$${unit}_eco.sv; \
+	done
+	cd formal && sby -f -j 1 --prefix ../build/formal/triangle_equiv triangle_equiv.sby
 
 # trial synthesis of the triangle ECO against its instance limit
 eco_trial: eco_rtl

@@ -532,6 +532,14 @@ clearing it acts on the same word as setting it. The idle gate stays open for
 the edge after ``CTRL.RUN`` falls, so the toggle is always clear when a run
 starts.
 
+The change is kept as a patch of the frozen RTL, which ``make eco_rtl``
+applies to a copy and never to the frozen sources. ``make eco_formal`` proves
+that the patched RTL with ``TRIANGLE`` held at 0 equals the frozen RTL. The
+register block and chirp generator of both revisions, each with its own idle
+gate, take the same requests and triggers, and no ``CTRL`` write sets bit 1.
+After a reset of three cycles every output of both units is equal in every
+cycle. The proof is by k-induction with Z3, because it covers 48-bit sums.
+
 With the operand multiplexers of the first landed form, the same ECO needed
 the one's complement of R0 in the operands and constant corrections of +1, +3,
 +6 and +4 in the lane and recursion adders, which are the tightest
