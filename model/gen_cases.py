@@ -38,6 +38,10 @@ class Case:
     out_shift: int
     coefficients: str
     table: str = REFERENCE_TABLE
+    triangle: list = None
+    lead_triggers: tuple = ()
+    lead_frames: int = None
+    kinds: dict = None
 
 
 def cycles(value):
@@ -71,11 +75,31 @@ def words_of(samples):
     return [model.pack_word(samples[w:w + model.LANES]) for w in range(0, len(samples), model.LANES)]
 
 
-def quiet_shift(case, taps_per_branch):
+# outputs of a case's stream; a lead of zero words, with triggers on its chosen words, runs from word 0 of the run
+def case_stream(case, taps_per_branch, triangle=True):
     words = words_of(case.samples)
+    config = config_for(case, taps_per_branch)
+    flags = case.triangle if triangle and case.triangle is not None else [False] * len(words)
+    if case.lead_frames is None:
+        return model.stream(words, case.triggers, config, triangle=flags)
+    lead_words = model.WORDS_PER_FRAME * case.lead_frames
+    lead_triggers = [word in case.lead_triggers for word in range(lead_words)]
+    result = model.run([0] * lead_words + words, lead_triggers + list(case.triggers), config,
+                       [flags[0]] * lead_words + flags)
+    outputs = [
+        model.Output(output.index - case.lead_frames, output.i, output.q, output.marker, output.saturated)
+        for output in result.outputs
+        if output.index >= case.lead_frames
+    ]
+    lead_samples = model.LANES * lead_words
+    return model.RunResult(outputs, result.samples[lead_samples:], result.phases[lead_samples:],
+                           result.mixer_saturations)
+
+
+def quiet_shift(case, taps_per_branch):
     for shift in range(32):
         case.out_shift = shift
-        result = model.stream(words, case.triggers, config_for(case, taps_per_branch))
+        result = case_stream(case, taps_per_branch)
         if not any(output.saturated for output in result.outputs):
             return shift
     raise ValueError("no OUT_SHIFT avoids saturation")
@@ -257,6 +281,76 @@ def random_table(taps_per_branch):
     return case
 
 
+# triangle chirp
+# Each trigger carries the kind that the specification gives it, which the model must agree with. A CTRL write
+# lands somewhere within about 25 words of its planned word, so no trigger lies near a change of TRIANGLE.
+
+TRIANGLE_QUIET_BEFORE = 8
+TRIANGLE_QUIET_AFTER = 64
+
+
+def triangle_case(purpose, taps_per_branch, seed, words, events, changes, lead_triggers=(), start=None):
+    generator = random.Random(seed)
+    samples = [generator.randint(-1500, 1500) for _ in range(model.LANES * words)]
+    triggers = [False] * words
+    kinds = {}
+    for word, kind in events:
+        triggers[word] = True
+        kinds[word] = kind
+    flags = []
+    flag = start if start is not None else True
+    pending = dict(changes)
+    for word in range(words):
+        flag = pending.get(word, flag)
+        flags.append(flag)
+    for word in changes:
+        near = [w for w in range(word - TRIANGLE_QUIET_BEFORE, word + TRIANGLE_QUIET_AFTER)
+                if 0 <= w < words and triggers[w]]
+        if near or word < TRIANGLE_QUIET_BEFORE:
+            raise ValueError(f"TRIANGLE changes on word {word} with triggers on {near}")
+    case = Case(purpose, samples, triggers,
+                generator.getrandbits(48), generator.getrandbits(48), generator.getrandbits(48), 0, "random",
+                triangle=flags, lead_triggers=tuple(lead_triggers), kinds=kinds)
+    if lead_triggers:
+        case.lead_frames = taps_per_branch + 4
+    case.out_shift = quiet_shift(case, taps_per_branch)
+    return case
+
+
+# alternating triggers, each spacing taken by an up half and the down half after it
+def triangle_spacings(taps_per_branch):
+    spacings = [1, 2, 3, 5, 16, 17, 37, 64, 100, 250]
+    word = 40
+    events = []
+    for spacing in spacings:
+        events += [(word, "ordinary"), (word + spacing, "reversing")]
+        word += 2 * spacing
+    events.append((word, "ordinary"))
+    words = 16 * ((word + 80) // 16)
+    return triangle_case("TRIANGLE set with CTRL.RUN: ordinary and reversing triggers on run words 0 and 1, then "
+                         "symmetric triangles at spacings of 1 to 250 words",
+                         taps_per_branch, 21, words, events, {}, lead_triggers=(0, 1))
+
+
+def triangle_changes(taps_per_branch):
+    events = [
+        (20, "ordinary"), (60, "ordinary"),
+        # set: the count starts afresh
+        (180, "ordinary"), (181, "reversing"), (260, "ordinary"), (300, "reversing"),
+        # cleared in a down-chirp, which runs on to the next trigger
+        (420, "ordinary"), (470, "ordinary"),
+        # set, then cleared and set again between two triggers: the count is discarded
+        (580, "ordinary"), (780, "ordinary"), (840, "reversing"), (841, "ordinary"), (842, "reversing"),
+        (843, "ordinary"), (900, "reversing"),
+        # cleared and set again within a down-chirp
+        (1100, "ordinary"), (1160, "reversing"), (1220, "ordinary"),
+    ]
+    changes = {100: True, 340: False, 500: True, 620: False, 700: True, 960: False, 1030: True}
+    return triangle_case("TRIANGLE set and cleared while running: uncounted triggers while clear, a fresh count "
+                         "after each setting, a down-chirp kept after clearing",
+                         taps_per_branch, 22, 1280, events, changes, start=False)
+
+
 CASES = {
     "workload": workload,
     "trigger_positions": trigger_positions,
@@ -269,6 +363,8 @@ CASES = {
     "rounding": rounding,
     "lo_sweep": lo_sweep,
     "random_table": random_table,
+    "triangle_spacings": triangle_spacings,
+    "triangle_changes": triangle_changes,
 }
 
 
@@ -311,8 +407,42 @@ def check_case(name, case, taps_per_branch, result):
             problems.append("halfway values of both signs are missing")
     if name == "lo_sweep" and not 0 < saturated < len(outputs) // 4:
         problems.append(f"{saturated} saturated outputs")
+    if case.kinds is not None:
+        problems += check_triangle(case, taps_per_branch, result)
     if problems:
         raise ValueError(f"case {name} at TAPS_PER_BRANCH {taps_per_branch}: " + ", ".join(problems))
+
+
+# every trigger is of the kind that the case gives it, and each reversing trigger changes some output
+def check_triangle(case, taps_per_branch, result):
+    problems = []
+    config = config_for(case, taps_per_branch)
+    lead_words = model.WORDS_PER_FRAME * (case.lead_frames or 0)
+    chirp = model.Chirp(config.start_phase, config.start_freq, config.rate)
+    for word in range(lead_words):
+        trigger = word in case.lead_triggers
+        kind = "reversing" if chirp.reverses(trigger, case.triangle[0]) else "ordinary"
+        if trigger and kind != ("ordinary", "reversing")[case.lead_triggers.index(word) % 2]:
+            problems.append(f"run word {word} is {kind}")
+        chirp.step(trigger, case.triangle[0])
+    for word, (trigger, flag) in enumerate(zip(case.triggers, case.triangle)):
+        kind = "reversing" if chirp.reverses(trigger, flag) else "ordinary"
+        if trigger and kind != case.kinds[word]:
+            problems.append(f"word {word} is {kind}, the case gives {case.kinds[word]}")
+        chirp.step(trigger, flag)
+
+    base = case_stream(case, taps_per_branch, triangle=False).outputs
+    differing = {output.index for output, other in zip(result.outputs, base) if output != other}
+    trigger_words = sorted(case.kinds) + [len(case.triggers)]
+    reversing = [(word, trigger_words[place + 1]) for place, word in enumerate(trigger_words[:-1])
+                 if case.kinds[word] == "reversing"]
+    if case.lead_triggers:
+        reversing.append((0, trigger_words[0]))
+    for first, end in reversing:
+        frames = range(first // model.WORDS_PER_FRAME, (end - 1) // model.WORDS_PER_FRAME + taps_per_branch)
+        if not differing & set(frames):
+            problems.append(f"the reversing trigger before word {end} changes no output")
+    return problems
 
 
 # file text
@@ -338,10 +468,13 @@ def build():
         for name, make in CASES.items():
             case = make(taps_per_branch)
             words = words_of(case.samples)
-            result = model.stream(words, case.triggers, config_for(case, taps_per_branch))
+            result = case_stream(case, taps_per_branch)
             check_case(name, case, taps_per_branch, result)
             stem = f"{name}_T{taps_per_branch}"
 
+            lead = []
+            if case.lead_frames is not None:
+                lead = [f"stream_frame {case.lead_frames}"] + [f"run_trigger {word}" for word in case.lead_triggers]
             files[f"{stem}.cfg"] = lines_text([
                 f"# {case.purpose}",
                 f"phase {case.start_phase:012x}",
@@ -352,8 +485,13 @@ def build():
                 f"table {case.table}",
                 f"words {len(words)}",
                 f"outputs {len(result.outputs)}",
-            ])
-            files[f"{stem}.adc"] = lines_text([f"{word:012x} {int(trigger)}" for word, trigger in zip(words, case.triggers)])
+            ] + lead)
+            if case.triangle is None:
+                lines = [f"{word:012x} {int(trigger)}" for word, trigger in zip(words, case.triggers)]
+            else:
+                lines = [f"{word:012x} {int(trigger)} {int(flag)}"
+                         for word, trigger, flag in zip(words, case.triggers, case.triangle)]
+            files[f"{stem}.adc"] = lines_text(lines)
             files[f"{stem}.out"] = lines_text([
                 f"{o.index} {o.i & 0xFFFF:04x} {o.q & 0xFFFF:04x} {int(o.marker)} {int(o.saturated)}"
                 for o in result.outputs
