@@ -14,7 +14,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 # the README's test command
-.PHONY: ci ci_model ci_function ci_flow formal formal_induction eco_trial eco_rtl eco_formal eco_region
+.PHONY: ci ci_model ci_function ci_flow formal formal_induction eco_trial eco_rtl eco_formal eco_region eco_tb
 .PHONY: all synth scan floorplan pdn global_place detail_place place check_floorplan core_size times clean FORCE
 .PHONY: cts global_route detail_route route eco final gds clock_report
 
@@ -207,6 +207,16 @@ REGION_DB ?= $(BUILD)/final.odb
 eco_region:
 	@test -f $(REGION_DB) || { echo "no database $(REGION_DB)"; exit 1; }
 	ECO_CELLS=$(ECO_CELLS) REGION_DB=$(REGION_DB) $(OPENROAD) flow/eco_region.tcl
+
+# the ECO revision's bench: the base bench copied and its triangle runs patched in, never in place
+# a hunk that needs fuzz or an offset fails, since the patch must match the base bench exactly
+ECO_TB_PATCH ?= eco/triangle_tb.patch
+eco_tb:
+	rm -rf $(ECO_DIR)/tb
+	mkdir -p $(ECO_DIR)
+	cp -r tb $(ECO_DIR)/tb
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_DIR) -i $(abspath $(ECO_TB_PATCH)) | tee $(ECO_DIR)/tb_patch.log
+	! grep -Ei 'offset|fuzz|hunk' $(ECO_DIR)/tb_patch.log
 
 # the project's own sign-off scripts, on the final netlist and database unless others are named
 .PHONY: scan_flush reset_xcheck vt_share netlist
