@@ -14,7 +14,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 # the README's test command
-.PHONY: ci ci_model ci_function ci_flow formal formal_induction eco_trial eco_rtl eco_formal eco_region eco_tb
+.PHONY: ci ci_model ci_function ci_eco ci_flow formal formal_induction eco_trial eco_rtl eco_formal eco_region eco_tb
 .PHONY: all synth scan floorplan pdn global_place detail_place place check_floorplan core_size times clean FORCE
 .PHONY: cts global_route detail_route route eco final gds clock_report
 
@@ -147,6 +147,7 @@ times:
 # checks run on every landing
 ci:
 	$(MAKE) ci_model
+	$(MAKE) ci_eco
 	$(MAKE) -j2 ci_function ci_flow
 
 ci_model:
@@ -157,6 +158,10 @@ ci_model:
 
 ci_function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+# the ECO revision's design and bench on the patched copies
+ci_eco: eco_rtl eco_tb
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_eco
 
 ci_flow: $(BUILD)/5_global_place.odb
 	$(MAKE) check_floorplan CHECK_DB=$(BUILD)/5_global_place.odb
