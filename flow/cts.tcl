@@ -275,6 +275,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 puts [format "clock balance: %d delay buffers removed, %d added at clock gates, clk_sample mean arrival %.1f ps" \
   $removed $added $mean]
+global_connect
 detailed_placement
 
 # the trunk, every clock net that feeds only tree buffers, gets double spacing but keeps the default width: M5 and
