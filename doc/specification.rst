@@ -370,6 +370,14 @@ Multipliers are pipelined in two stages, and the 48-bit recursions are the
 only wide adds that close in one cycle. ``rst_fabric_n`` is timed as an AHB
 input. LVT cells are used freely and SLVT cells on at most 32% of cells.
 
+The flow repairs setup to a margin of 5 ps at SS and hold to 10 ps at SS
+and FF. Every stage after the clock tree reads its constraints after the
+parasitics, as sign-off does, because the port delays count from a reference
+register chosen on the delays that are loaded when the constraints are read.
+On the same extracted database the flow's slacks then agree with sign-off's
+within 2 ps on port paths and exactly on register paths, so the setup
+margin of 5 ps covers the difference that remains.
+
 Size and floorplan
 ------------------
 
@@ -377,7 +385,11 @@ The plan estimated about 46,500 cells at T = 4, 6,500 um2 of standard cells
 after scan and 570 um2 of hold buffers. The first synthesis, with delay-driven
 mapping against 888.9 ps, gave 84,975 cells (10,493 um2) at T = 4 and 76,322
 cells at T = 3. The multipliers and adder trees take about twice the cells
-that an area mapping gives, which the timing needs. At T = 3 the macros take
+that an area mapping gives, which the timing at 888.9 ps needs. The
+requirements' figure of about 48,000 cells is an estimate, and the filter size
+nearest it is T = 3, so the planned size is the T = 3 synthesis, about 76,000
+cells. The size check measures the synthesized netlist against the locked
+96,000 cells with a bar of 1.5 times that figure. At T = 3 the macros take
 5,738 um2 (twelve of 361.2 um2 and four of 351.1 um2). With the scan flops and
 the hold-buffer allowance, cells and macros need a core of 31,017 um2 at the
 starting utilization of 52%. The outline, fixed at RTL freeze, is:
@@ -413,8 +425,8 @@ The narrowest core that holds the LO table pairs, a bank row and the register
 port's frontage is 187.2 um.
 
 The floorplan follows the data from west to east. The capture flops line the
-west edge, the chirp generator sits behind them with lower placement density
-(room for the ECO), and the four LO tables stand as facing pairs in the
+west edge, the chirp generator sits where a trial global placement puts it,
+north of centre between the LO tables and the register port, and the four LO tables stand as facing pairs in the
 north-west and south-west corners with their pins toward the LO arithmetic
 between them. The mixer follows, and its write bus runs east to the banks. The
 slot multiplexer, pre-adders, multipliers, adder trees and accumulators fill
@@ -422,6 +434,13 @@ the band between the rows, and the output registers line the east edge. The
 register port sits near the north edge west of the bank row, where the AHB-Lite
 pins are, and the test pins are on the south edge. Each macro input pin keeps
 room for about five hold buffers. Macros are flush with the core edge.
+
+The box that holds the middle 80% of the chirp's cells in that trial, grown by
+2 um, keeps a placement density of 36% (0.6 of the 60% target) in global
+placement, which leaves room for the ECO's new cells beside the chirp's state
+registers. In the closure run's layout the box spans 48.1 to 83.1 um by 93.1
+to 131.4 um and 74% of it (993 um2) is fill, room for about 5,000 cells of
+the chirp's mean size against the ECO's 211.
 
 Clock and power
 ---------------
@@ -431,7 +450,23 @@ west capture flops, the east output flops and the macro clock pins. The SRAM
 clock pins hang on the register tree rather than on a separate macro tree, and
 the trunk runs on M5 and M6 under a double-spacing rule at the default width,
 since ASAP7's width tables allow only the default width or at least 0.12 um
-on M5 and 0.16 um on M6.
+on M5 and 0.16 um on M6. Repeaters every 60 um at most carry the clock from
+its pin buffer to the root of the tree.
+
+Every pin of both trees is held to a transition of 85 ps. Sign-off holds
+register clock pins to 60 ps at the typical corner, and the clock buffers'
+output transitions at SS are 1.46 times those at TT for the same load, so
+60 x 1.46 = 88 ps is rounded down to 85 ps. The limit is set in the
+constraints, binds at every corner, and is met by building the tree at SS.
+
+Each unit's idle clock gate stands at the centre of the registers it clocks
+and is an ICGx4 where it drives more than 20 registers (ICGx2 otherwise). The
+tree builder balances gated against free branches only roughly, so after it
+the flow trims its delay chains and adds a buffer ahead of each gate whose
+registers arrive more than half a buffer's delay (30 ps) early against the
+mean arrival. The skew between units that exchange data (capture, chirp, LO,
+mixer, delay line, filter, output) is reported at the tree stage and on the
+final layout.
 ``clk_fabric`` enters on the north edge and has a small tree of its own.
 
 The grid has M1 and M2 rails, M5 and M6 straps across the core and over the
@@ -440,9 +475,13 @@ each rail every 10.8 um. M8 and M9 carry the chip's mesh over the block, one
 1.6 um strap of each rail every 5.4 um, and the block's supply pins are on
 M9. Signals use
 M1 to M7 only. Static IR drop is judged at the slow corner from the workload's
-activity, with each SRAM at 1.5 mW (an estimate), fed from bumps on a 50 um
-pitch for each rail, VDD and VSS offset by half a pitch, each a 16 um pad on
-the M9 straps beneath it.
+activity, fed from bumps on a 50 um pitch for each rail, VDD and VSS offset by
+half a pitch, each a 16 um pad on the M9 straps beneath it.
+
+The SRAMs' power comes from their views, whose clock-pin energy gives each
+macro about 3 mW at 1.125 GHz, above the requirements' estimate of 1.5 mW. No
+setting lowers it, so the power and IR-drop figures are conservative
+estimates.
 
 Test
 ----

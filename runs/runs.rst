@@ -149,3 +149,23 @@ typical-only views and are estimates.
      - 0
      - 10,881
      - Final run
+   * - clock tree to a slew limit, constraints after parasitics
+     - b155292
+     - sign-off (26 passed; grid and IR failed on two unconnected buffers)
+     - +10.8
+     - 0
+     - +10.0 FF
+     - 0
+     - 0
+     - 10,768
+     - Closure run
+   * - closure run, clean checkout
+     - dade5bc
+     - sign-off, SIGNOFF PASS
+     - +10.8
+     - 0
+     - +10.0 FF
+     - 0
+     - 0
+     - 10,768
+     - Closure run

@@ -16,19 +16,17 @@ south edges, the filter between them, supply straps left out.
 
 ## Status
 
-The design is signed off: `make signoff` at commit 753d478 gave SIGNOFF PASS
-(28 checks passed, the rest not applicable) and every own script passed. Its
-database was built by `make signoff` in a clean clone that was resumed twice
-from the ECO stage after fixes to that stage, as the stage stamps allow (the
-denser grid's record). One uninterrupted run from a clean checkout, at commit
-605db40 with denser M7 straps, passed 27 checks and missed setup by 1.5 ps at
-an ADC port register, so the M7 change was taken back (the denser M7 record).
-RTL freeze is declared at commit 89db4f8 (Trumpeter-DCR specification,
-section RTL freeze).
+The base revision is signed off. One uninterrupted `make signoff RECORD=1`
+from a clean checkout at commit dade5bc (empty `build/`) gave SIGNOFF PASS
+against the locked limits (28 checks passed, the rest not applicable), and
+every own script passed. That run's `final.odb` is the start of the triangle
+ECO. RTL freeze is declared at commit 89db4f8 (Trumpeter-DCR specification,
+section RTL freeze); since then only the bench's assertion control has
+changed.
 
-Figures come from the final run unless the row names another run. Timing
-figures that include SRAM paths, and the power and IR figures, rest on the
-macros' typical-only views and are estimates.
+Figures come from that run (the closure run's record) unless the row names
+another. Timing figures that include SRAM paths, and the power and IR
+figures, rest on the macros' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -39,41 +37,47 @@ macros' typical-only views and are estimates.
 | Restructured recursion equals the first form | proof | proved (PDR with z3, and k-induction) | `make formal`, chirp recursion record |
 | Line and branch coverage | 90% | 100% and 99.4% | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 control | sign-off `mutants` |
-| Cells | about 48,000 | 76,144 synthesized | sign-off `size` |
-| Starting utilization | 52% | 52% at the floorplan, 53.9% placed after repair | sign-off `placement` |
-| Outline | about 1.6:1 | core 222.804 x 139.32 um, die 224.964 x 141.48 um (1.599:1) | sign-off `goals` |
-| Setup slack, every mode, SS/TT/FF, extracted | met | +8.7 ps at SS (func) | sign-off `slack` |
-| Hold slack, every mode and corner | met | +5.3 at FF (worst of every mode and corner) ps | sign-off `slack` |
-| Port registers against the mean clock arrival | 44 ps | 40.1 ps | sign-off `clocks` |
-| Clock insertion, `clk_sample`, SS | | 381 ps, skew 74 (register arrivals, own clock report) ps | sign-off `clocks`, `make clock_report` |
-| Static IR drop at SS | 3% per rail | VDD 2.05%, VSS 1.65% | sign-off `ir` |
-| Power at SS on the workload | | 124.6 mW, of which 75.1 mW in the SRAMs | sign-off `power` |
-| SLVT share | 32% of cells at most | 4.7% | own `vt_share` |
+| Cells | planned size about 76,000 (the T = 3 synthesis), size bar 1.5 x 96,000 | 76,144 synthesized, 85,104 placed | sign-off `size`, `placement` |
+| Starting utilization | 52% | 52% at the floorplan, 53.6% placed after repair | sign-off `placement` |
+| Outline | die 31,820 to 31,835 um2 | core 222.804 x 139.32 um, die 224.964 x 141.48 um (31,828 um2, 1.599:1) | sign-off `goals` |
+| Setup slack, every mode, SS/TT/FF, extracted | met | +10.8 ps at SS (func) | sign-off `slack` |
+| Hold slack, every mode and corner | met | +10.0 ps at FF (worst of every mode and corner) | sign-off `slack` |
+| Port registers against the mean clock arrival | 44 ps | 8.6 ps | sign-off `clocks` |
+| Clock-path slew at every tree pin, every mode and corner | 85 ps | 77.6 ps at SS (`clkbuf_macro_6/A`) | own `clock_report` |
+| Clock insertion, `clk_sample` | | 314 ps SS, 235 TT, 190 FF; register spread 46 ps at SS | sign-off `clocks`, own `clock_report` |
+| Static IR drop at SS | 3% per rail | VDD 1.41%, VSS 1.42% | sign-off `ir` |
+| Power at SS on the workload | | 99.8 mW, of which 51.0 mW in the SRAMs | sign-off `power` |
+| SLVT share | 32% of cells at most | 3.6% | own `vt_share` |
 | Scan chains | 16, each flushed | 16 chains shift their pattern on the final netlist | own `scan_flush` |
 | No unknown control output after reset (R4) | four-state simulation | passes on the synthesized and final netlists | own `reset_xcheck` |
-| Router markers, DRC, LVS | none | 0, DRC clean in the sampled windows, LVS by tracing | sign-off `routing`, `drc`, `lvs` |
-| ECO instances | 400 at most | 218 (estimate, final RTL) | own `eco_trial` |
+| Router markers, DRC, LVS | none | 0, DRC clean in the sampled windows of each draw run, LVS by tracing | sign-off `routing`, `drc`, `lvs` |
+| ECO instances | 400 at most | 211 (trial synthesis on the frozen RTL, estimate) | own `eco_trial` |
+
+The triangle ECO (CTRL.TRIANGLE) is in progress. Its behaviour is settled in
+the specification (section ECO provision) and the model, the RTL and bench
+patches apply cleanly to copies, the patched RTL with `TRIANGLE` at 0 is
+proved equal to the frozen RTL, and the patched bench (eleven runs) passes
+sign-off's bench, coverage and mutant checks. The ECO stage on the routed
+database, its sign-off and the release are open. The hand-off views and the
+integration notes (doc/integration.rst) are written, and the notes' figures
+come from the earlier final run at commit 753d478.
 
 Open items:
 
-- The locked limits give `cells = 96000`, twice the requirements' "about
-  48,000 cells", and add 1.5 mW to each SRAM on top of the 1.53 mW that its
-  Liberty view already gives it, where the requirements take an SRAM at
-  1.5 mW. Both stand in `signoff/pending`, and the design meets the IR limit
-  at the higher figure.
-- The design has 76,144 cells against the plan's 48,000: delay-driven mapping
-  roughly doubles the multipliers and adder trees.
 - One control mutant survives: the load condition of the coefficient lane
   register in `dcr_table_access` can be inverted with no visible effect,
-  because the request fields it copies are held stable for the whole access.
-- The triangle ECO's trial has not been repeated with placed timing.
-- The delay line's bank-access assertion fires when simulation starts from an
-  arbitrary state before any reset. Sign-off's RTL runs start from zero and
-  its gate-level runs have no assertions.
-- The DRC deck runs on a sample of the die's windows (69 of 345), as the
-  sign-off command draws them; the other windows have not been checked.
+  because the request fields it copies are held stable for the whole access,
+  so no port-level test can observe it.
+- The DRC deck runs on sampled windows only (69 of the die's 345 in each
+  draw); the closure run's record lists the five draws.
 - The SRAMs have no layout on this machine, so the GDS holds them as empty
   cells, and LVS traces metal to their LEF pins.
+- The SRAMs' views give each macro about 3.2 mW at 1.125 GHz, above the
+  requirements' 1.5 mW estimate, and no setting lowers it, so power and IR
+  drop are conservative estimates.
+- The timing models that `make views` writes carry no OCV derate
+  (write_timing_model sets derates aside), and the abstract's obstructions
+  cover every layer over the whole outline, pins included.
 
 ## Tools
 
@@ -87,7 +91,9 @@ Only `signoff`'s verdict counts as sign-off.
 
 The test command is `make ci` (what `.ci/run` runs). It runs the model's
 tests, the check that the committed vectors equal the model's, the bank-access
-proof, `signoff run signoff/dcr.toml --only lock,design,bench,coverage,mutants`,
+and recursion proofs, the triangle ECO's equivalence proof, the ECO
+configuration's lock, design and bench checks on the patched copies,
+`signoff run signoff/dcr.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement, the floorplan and scan check, and
 `signoff run --early` on the placed database.
 
@@ -103,7 +109,12 @@ the flow through global placement, the floorplan and scan check, and
 | `make clock_report` | skew, insertion delay and clock slew at every corner and mode |
 | `make scan_flush`, `reset_xcheck`, `vt_share` | own sign-off scripts on the final netlist and database |
 | `make own_signoff` | every own script, each miss held against `signoff/pending` |
-| `make eco_trial` | instance count of the triangle ECO |
+| `make eco_trial` | instance count of the triangle ECO's trial synthesis |
+| `make eco_region` | free area in the chirp's low-density region of the final layout against the ECO's count |
+| `make eco_rtl`, `eco_tb` | the triangle ECO's RTL and bench, patched copies in `build/eco/` |
+| `make eco_formal` | proof that the patched RTL with `TRIANGLE` at 0 equals the frozen RTL |
+| `make ci_eco` | the ECO configuration's lock, design and bench checks on the patched copies |
+| `make views`, `check_views` | hand-off views of a routed revision, and their pins, clocks and port budgets against the RTL |
 | `python3 model/gen_cases.py` | rewrites the bench vectors in `tests/cases/` |
 
 A stage reruns only when the content of its inputs changes. `THREADS`
@@ -113,14 +124,14 @@ A stage reruns only when the content of its inputs changes. `THREADS`
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench and the SRAM models |
 | `model/` | bit-exact Python model, its tests and the vector generator |
 | `tests/cases/` | generated vectors |
 | `constraints/` | SDC by mode, with common pieces by clock and interface |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `formal/` | bank-access proof |
-| `eco/` | the triangle ECO's patch and its trial count |
+| `formal/` | bank-access, recursion and triangle equivalence proofs |
+| `eco/` | the triangle ECO's RTL and bench patches, its design description and trial count |
 | `signoff/` | sign-off configuration, locked limits, bump sources, pending items |
 | `runs/` | table of runs and a record of each run that decided something |
