@@ -306,6 +306,23 @@ build/signoff/drc_seedK``):
    * - seed 1
      - 69 of 345
      - pass, 0 markers outside the 16 rules that stock blocks break
+   * - seed 2
+     - 69 of 345
+     - pass, 0 markers outside the 16 rules that stock blocks break
+   * - seed 3
+     - 69 of 345
+     - pass, 0 markers outside the 16 rules that stock blocks break
+
+Each draw streams windows of its own (their GDS files differ from draw to
+draw). Draws can repeat a window, so the five draws together check at most
+345 of the die's windows, and likely fewer.
+
+Hand-off views
+--------------
+
+``make views`` and ``make check_views`` ran on this run's database: the
+abstract, the three timing models and the netlist carry the RTL's 207 port
+bits, and each mode's SDC every clock and port budget.
 
 C5. Loose ends
 --------------
