@@ -312,6 +312,9 @@ build/signoff/drc_seedK``):
    * - seed 3
      - 69 of 345
      - pass, 0 markers outside the 16 rules that stock blocks break
+   * - seed 4
+     - 69 of 345
+     - pass, 0 markers outside the 16 rules that stock blocks break
 
 Each draw streams windows of its own (their GDS files differ from draw to
 draw). Draws can repeat a window, so the five draws together check at most

@@ -50,7 +50,7 @@ figures, rest on the macros' typical-only views and are estimates.
 | SLVT share | 32% of cells at most | 3.6% | own `vt_share` |
 | Scan chains | 16, each flushed | 16 chains shift their pattern on the final netlist | own `scan_flush` |
 | No unknown control output after reset (R4) | four-state simulation | passes on the synthesized and final netlists | own `reset_xcheck` |
-| Router markers, DRC, LVS | none | 0, DRC clean in the sampled windows of each draw run, LVS by tracing | sign-off `routing`, `drc`, `lvs` |
+| Router markers, DRC, LVS | none | 0, DRC clean in the sampled windows of five draws, LVS by tracing | sign-off `routing`, `drc`, `lvs` |
 | ECO instances | 400 at most | 211 (trial synthesis on the frozen RTL, estimate) | own `eco_trial` |
 
 The triangle ECO (CTRL.TRIANGLE) is in progress. Its behaviour is settled in
