@@ -585,8 +585,8 @@ the one's complement of R0 in the operands and constant corrections of +1, +3,
 single-cycle paths. The trial synthesis of the ECO counts its added and
 rewired instances against the limit of 400 (``make eco_trial``). On the
 frozen RTL it gives 211 (163 new cells, two of them flops, and 48 rewired),
-an estimate. The trial is repeated with placed slow-corner timing before the
-ECO is taken.
+an estimate. The ECO itself is made by a scripted stage on the base's routed
+database, and its own count replaces this estimate.
 
 The base layout keeps lower placement density around the chirp generator and
 no spare gates.
