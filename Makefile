@@ -128,9 +128,10 @@ $(BUILD)/final.gds: $(BUILD)/10_final.hash
 # skew, insertion delay and clock slew at every corner and mode
 CLOCK_DB ?= $(BUILD)/final.odb
 CLOCK_SPEF ?= $(BUILD)/final.spef
+CLOCK_REPORTS ?= $(BUILD)/reports
 clock_report:
 	@test -f $(CLOCK_DB) || { echo "no database $(CLOCK_DB)"; exit 1; }
-	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD) flow/clock_report.tcl
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORTS=$(CLOCK_REPORTS) $(OPENROAD) flow/clock_report.tcl
 
 # floorplan and scan targets held against a placed database, as it stands
 check_floorplan:
@@ -223,17 +224,91 @@ eco_tb:
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_DIR) -i $(abspath $(ECO_TB_PATCH)) | tee $(ECO_DIR)/tb_patch.log
 	! grep -Ei 'offset|fuzz|hunk' $(ECO_DIR)/tb_patch.log
 
+# the triangle ECO on the routed base database: the patched RTL's synthesis, its changed cones patched into the routed
+# database, two rounds of repair on the new cells, extraction and GDS, all in build/dcr_eco; the stages are stamped by
+# content like the base's
+.PHONY: eco_triangle
+ECO_BUILD := build/$(DESIGN)_eco
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
+$(ECO_RTL_FILES): eco_rtl ;
+
+# the base's final stage writes its database and parasitics with its GDS
+$(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/final.v: $(BUILD)/final.gds ;
+
+ECO_FLOW := flow/corners.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl eco/settings.tcl $(SDC_FILES)
+INPUTS_eco_1_synth := flow/eco_synth.tcl flow/synth.tcl flow/liberty.tcl flow/clock_gate_map.v $(ECO_RTL_FILES)
+INPUTS_eco_2_patch := flow/eco_triangle.tcl flow/eco_cones.py $(ECO_FLOW) $(BUILD)/1_synth.v $(BUILD)/final.odb \
+  $(BUILD)/final.spef $(ECO_BUILD)/1_synth.v
+INPUTS_eco_3_repair := flow/eco_triangle_repair.tcl flow/extract.tcl $(ECO_FLOW) $(ECO_BUILD)/2_patch.odb
+INPUTS_eco_4_repair := flow/eco_triangle_repair.tcl flow/extract.tcl $(ECO_FLOW) $(ECO_BUILD)/3_repair.odb
+INPUTS_eco_5_final := flow/eco_triangle_final.tcl flow/extract.tcl flow/stream.py flow/shrink_image.py $(ECO_FLOW) \
+  $(ECO_BUILD)/final.odb
+
+SETTINGS_eco_1_synth := flow/settings.tcl:paths,libraries,synthesis
+SETTINGS_eco_2_patch := flow/settings.tcl:paths,libraries,timing,synthesis,scan,floorplan,placement,corners,global_route,detail_route \
+  eco/settings.tcl:paths,patch threads=$(THREADS)
+SETTINGS_eco_3_repair := flow/settings.tcl:paths,libraries,timing,placement,corners,clock_tree,global_route,detail_route \
+  eco/settings.tcl:paths threads=$(THREADS)
+SETTINGS_eco_4_repair := $(SETTINGS_eco_3_repair)
+SETTINGS_eco_5_final := flow/settings.tcl:paths,libraries,timing,corners,clock_tree,final eco/settings.tcl:paths \
+  threads=$(THREADS)
+
+define run_eco_stage
+	@mkdir -p $(ECO_LOGS)
+	@echo "eco $(1): running, log in $(ECO_LOGS)/$(1).log"
+	@/usr/bin/time -f '%e s, %M kB peak' -o $(ECO_LOGS)/$(1).time $(2) > $(ECO_LOGS)/$(1).log 2>&1 \
+	  || { tail -n 25 $(ECO_LOGS)/$(1).log; echo "eco $(1): failed"; exit 1; }
+	@echo "eco $(1): done, $$(cat $(ECO_LOGS)/$(1).time)"
+endef
+
+$(ECO_BUILD)/%.hash: $$(INPUTS_eco_$$*) FORCE
+	@python3 flow/stamp.py $@ $(INPUTS_eco_$*) $(SETTINGS_eco_$*)
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.hash
+	$(call run_eco_stage,1_synth,env ECO_SYNTH_DIR=$(ECO_BUILD)/synth RTL_FILES="$(abspath $(ECO_RTL_FILES))" \
+	  $(YOSYS) flow/eco_synth.tcl)
+	@mkdir -p $(ECO_BUILD)/reports
+	cp $(ECO_BUILD)/synth/$(BUILD)/reports/synth_*.txt $(ECO_BUILD)/reports/
+	cp $(ECO_BUILD)/synth/$(BUILD)/1_synth.v $@
+
+$(ECO_BUILD)/2_patch.odb: $(ECO_BUILD)/2_patch.hash
+	$(call run_eco_stage,2_patch,$(OPENROAD) flow/eco_triangle.tcl)
+
+# two rounds of repair on the new cells, each after an extraction of its own
+$(ECO_BUILD)/%.spef: $(ECO_BUILD)/%.odb
+	$(call run_eco_stage,$*_extract,env EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
+
+$(ECO_BUILD)/3_repair.odb: $(ECO_BUILD)/3_repair.hash $(ECO_BUILD)/2_patch.spef
+	$(call run_eco_stage,3_repair,env ECO_ROUND=repair_1 ECO_FROM=2_patch ECO_TO=3_repair \
+	  $(OPENROAD) flow/eco_triangle_repair.tcl)
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/4_repair.hash $(ECO_BUILD)/3_repair.spef
+	$(call run_eco_stage,4_repair,env ECO_ROUND=repair_2 ECO_FROM=3_repair ECO_TO=final \
+	  $(OPENROAD) flow/eco_triangle_repair.tcl)
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/5_final.hash $(ECO_BUILD)/final.spef
+	$(call run_eco_stage,5_final,$(OPENROAD) flow/eco_triangle_final.tcl)
+
+$(ECO_BUILD)/final.v: $(ECO_BUILD)/final.gds ;
+
+eco_triangle: $(ECO_BUILD)/final.gds
+
 # the project's own sign-off scripts, on the final netlist and database unless others are named
 .PHONY: scan_flush reset_xcheck vt_share netlist
 SIGNOFF_NETLIST ?= $(BUILD)/final.v
 SIGNOFF_DB ?= $(BUILD)/final.odb
+SIGNOFF_CHAINS ?= $(BUILD)/reports/scan_chains.txt
 RESET_NETLISTS ?= $(BUILD)/1_synth.v $(SIGNOFF_NETLIST)
+OWN_WORK ?= $(BUILD)
 
 scan_flush:
-	python3 flow/scan_flush.py $(SIGNOFF_NETLIST)
+	python3 flow/scan_flush.py $(SIGNOFF_NETLIST) --chains $(SIGNOFF_CHAINS) --work $(OWN_WORK)/scan_flush
 
 reset_xcheck:
-	@status=0; for netlist in $(RESET_NETLISTS); do python3 flow/reset_xcheck.py $$netlist || status=1; done; exit $$status
+	@status=0; for netlist in $(RESET_NETLISTS); do \
+	  python3 flow/reset_xcheck.py $$netlist --work $(OWN_WORK)/reset_xcheck/$$(basename $$netlist .v) || status=1; \
+	done; exit $$status
 
 vt_share:
 	python3 flow/vt_share.py $(SIGNOFF_DB)
@@ -244,16 +319,29 @@ netlist:
 	@test -f $(NETLIST_DB) || { echo "no database $(NETLIST_DB)"; exit 1; }
 	NETLIST_DB=$(NETLIST_DB) NETLIST=$(NETLIST_DB:.odb=.v) $(OPENROAD) flow/write_netlist.tcl
 
-# the whole sign-off: the flow to GDS, the sign-off command in every mode and corner, then the project's own scripts.
-# RECORD=1 writes the run's figures to runs/signoff.csv.
-.PHONY: signoff own_signoff
-SIGNOFF_FLAGS := -j $(THREADS) $(if $(RECORD),--record)
-signoff: $(BUILD)/final.gds
+# the whole sign-off of both revisions: the base through the flow to GDS, the sign-off command in every mode and corner
+# and the project's own scripts; then the ECO revision from the base's routed database, the same again. It fails if
+# either revision fails. RECORD=1 writes the runs' figures to runs/signoff.csv; RELEASE=1 applies the release bars.
+.PHONY: signoff signoff_base signoff_eco own_signoff
+SIGNOFF_FLAGS := -j $(THREADS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
+signoff:
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff_base || status=1; \
+	  $(MAKE) --no-print-directory signoff_eco || status=1; \
+	  if [ $$status = 0 ]; then echo "both revisions signed off"; else echo "a revision failed its sign-off"; fi; \
+	  exit $$status
+
+signoff_base: $(BUILD)/final.gds
 	@status=0; signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	  python3 flow/own_signoff.py || status=1; exit $$status
 
+signoff_eco: $(ECO_BUILD)/final.gds eco_tb
+	@status=0; signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	  python3 flow/own_signoff.py --revision eco || status=1; exit $$status
+
 own_signoff:
 	python3 flow/own_signoff.py
+	python3 flow/own_signoff.py --revision eco
 
 # hand-off views of a routed revision, each revision into its own folder
 .PHONY: views check_views

@@ -3,6 +3,8 @@ source flow/common.tcl
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build_dir/final.odb"}]
 set parasitics [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 set modes [expr {[info exists ::env(CLOCK_MODES)] ? $::env(CLOCK_MODES) : $timing_modes}]
+set clock_reports [expr {[info exists ::env(CLOCK_REPORTS)] ? $::env(CLOCK_REPORTS) : $report_dir}]
+file mkdir $clock_reports
 
 # one session for each mode and corner, as sign-off times them, so that no corner's latency leaks into another's
 if {![info exists ::env(CLOCK_MODE)]} {
@@ -10,7 +12,7 @@ if {![info exists ::env(CLOCK_MODE)]} {
   set summary {}
   foreach {mode sdc} $modes {
     foreach {corner kit_corner} $report_corners {
-      set log $report_dir/clock_${mode}_$corner.txt
+      set log $clock_reports/clock_${mode}_$corner.txt
       set status [catch {
         exec env CLOCK_MODE=$mode CLOCK_CORNER=$kit_corner SDC=$sdc CLOCK_DB=$database CLOCK_SPEF=$parasitics \
           openroad -no_init -no_splash -exit flow/clock_report.tcl > $log 2>@1

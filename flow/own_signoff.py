@@ -9,7 +9,7 @@ import sys
 import time
 from pathlib import Path
 
-# key, make target and its variables, what it judges
+# key, make target and its variables, what it judges; the base revision's scripts read build/dcr
 CHECKS = [
     ("scan_flush", ["scan_flush"], "every chain of the final netlist shifts its pattern"),
     ("reset_xcheck", ["reset_xcheck"], "no control output unknown after reset, synthesized and final netlists (R4)"),
@@ -17,12 +17,28 @@ CHECKS = [
     ("floorplan", ["check_floorplan", "CHECK_DB=build/dcr/6_detail_place.odb"],
      "utilization of the placed core, keep-outs, pin sides, macro orientation, chains and layers"),
     ("clock_report", ["clock_report"], "skew, insertion delay and clock-tree slew in every mode at every corner"),
-    ("eco_trial", ["eco_trial"], "instances of the triangle ECO's trial synthesis against 400"),
+]
+
+# the ECO revision's scripts read build/dcr_eco: its chains as the ECO stage left them, its own synthesis and final
+# netlist, its database and parasitics
+ECO = "build/dcr_eco"
+ECO_CHECKS = [
+    ("scan_flush", ["scan_flush", f"SIGNOFF_NETLIST={ECO}/final.v", f"SIGNOFF_CHAINS={ECO}/reports/scan_chains.txt",
+                    f"OWN_WORK={ECO}"],
+     "every chain of the ECO netlist, the two new flops in theirs, shifts its pattern"),
+    ("reset_xcheck", ["reset_xcheck", f"RESET_NETLISTS={ECO}/1_synth.v {ECO}/final.v", f"OWN_WORK={ECO}"],
+     "no control output unknown after reset, the ECO's synthesized and final netlists (R4)"),
+    ("vt_share", ["vt_share", f"SIGNOFF_DB={ECO}/final.odb"],
+     "SLVT share of the ECO database's logic cells against 32%, and its utilization"),
+    ("clock_report", ["clock_report", f"CLOCK_DB={ECO}/final.odb", f"CLOCK_SPEF={ECO}/final.spef",
+                      f"CLOCK_REPORTS={ECO}/reports"],
+     "skew, insertion delay and clock-tree slew of the ECO database in every mode at every corner"),
 ]
 
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
 parser.add_argument("--pending", default="signoff/pending", help="list of open items")
-parser.add_argument("--out", default="build/signoff/own", help="folder for the scripts' logs")
+parser.add_argument("--revision", choices=["base", "eco"], default="base", help="the revision whose files are read")
+parser.add_argument("--out", default=None, help="folder for the scripts' logs (build/signoff/own or own_eco)")
 parser.add_argument("--only", default=None, help="keys to run, with commas between them")
 arguments = parser.parse_args()
 
@@ -35,15 +51,16 @@ for line in pending_path.read_text().splitlines():
         key, _, reason = line.partition(" ")
         pending[key] = reason.strip()
 
-selected = CHECKS
+checks = ECO_CHECKS if arguments.revision == "eco" else CHECKS
+selected = checks
 if arguments.only:
     keys = arguments.only.split(",")
-    unknown = sorted(set(keys) - {key for key, _, _ in CHECKS})
+    unknown = sorted(set(keys) - {key for key, _, _ in checks})
     if unknown:
         raise SystemExit(f"FAIL  unknown checks {unknown}")
-    selected = [check for check in CHECKS if check[0] in keys]
+    selected = [check for check in checks if check[0] in keys]
 
-out = Path(arguments.out)
+out = Path(arguments.out or ("build/signoff/own_eco" if arguments.revision == "eco" else "build/signoff/own"))
 out.mkdir(parents=True, exist_ok=True)
 summary = []
 failed = False

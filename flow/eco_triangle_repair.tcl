@@ -1,0 +1,157 @@
+source flow/common.tcl
+source flow/corners.tcl
+source eco/settings.tcl
+
+# one round of repair, from the database and parasitics of the stage before
+set from $build_dir/$::env(ECO_FROM)
+set to $build_dir/$::env(ECO_TO)
+set round $::env(ECO_ROUND)
+open_corner_stage $from.odb $repair_corners
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_place
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set block [ord::get_db_block]
+
+proc violations {corners} {
+  set count 0
+  foreach corner [dict keys $corners] {
+    if {[sta::worst_slack -max -scene $corner] < 0 || [sta::worst_slack -min -scene $corner] < 0} {
+      incr count
+    }
+  }
+  return [expr {$count + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Base cells are locked and the patch's are not. Repair may change only the patch's cells and nets, so base cells
+# and the nets that they drive are held; a base cell that loads a patch net stays free, since no buffer can be put
+# in front of a held pin, and any size that repair gives it is taken back afterwards.
+proc hold_base {held} {
+  set block [ord::get_db_block]
+  set loads_patch [dict create]
+  foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match *dbBTerm $driver] || [[$driver getInst] getPlacementStatus] eq "LOCKED"} {
+      $net setDoNotTouch $held
+    } else {
+      foreach iterm [$net getITerms] {
+        dict set loads_patch [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![dict exists $loads_patch [$inst getName]]} {
+      $inst setDoNotTouch $held
+    }
+  }
+}
+
+proc net_driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# the parasitics come from an extraction in a session of its own
+foreach corner [dict keys $repair_corners] {
+  read_spef -corner $corner $from.spef
+}
+report_to eco_${round}_before.txt {
+  report_corner_slack "[file tail $from], routed, extracted" $repair_corners
+  puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+}
+
+set changes {}
+if {[violations $repair_corners] > 0} {
+  remove_fillers
+  set before [net_signatures]
+  set placed_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] [$inst getMaster]
+  }
+
+  global_route -start_incremental
+  hold_clock_tree
+  hold_base 1
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
+  hold_base 0
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict get $placed_before $name] ne [$inst getMaster]} {
+      $inst swapMaster [dict get $placed_before $name]
+      incr restored
+    }
+  }
+  detailed_placement
+
+  set after [net_signatures]
+  set changed {}
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      lappend changed $name
+    }
+  }
+  foreach name $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set added [expr {[llength [$block getInsts]] - [dict size $placed_before]}]
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed_before $name] && [dict get $placed_before $name] ne [$inst getMaster]} {
+      incr resized
+    }
+  }
+  lappend changes "instances added $added, resized $resized, base cells given back their size $restored, nets rerouted [llength $changed]"
+  write_file $report_dir/eco_${round}_nets.txt "[join $changed \n]\n"
+  global_route -end_incremental -congestion_report_file $report_dir/eco_${round}_congestion.rpt
+  repair_antennas -iterations $antenna_iterations
+  detailed_route -output_drc $report_dir/eco_${round}_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  filler_placement $fill_cells
+  check_placement -verbose -report_file_name $report_dir/eco_${round}_check.txt
+  global_connect
+  check_antennas -report_file $report_dir/eco_${round}_antennas.txt
+}
+if {[llength $changes] == 0} {
+  lappend changes "no violations after extraction; the patch passes unchanged"
+}
+write_file $report_dir/eco_${round}.txt "[join $changes \n]\n"
+
+# database and def first: extraction drops the router's patches
+write_db $to.odb
+write_def $to.def
+write_verilog $to.v
