@@ -343,8 +343,21 @@ own_signoff:
 	python3 flow/own_signoff.py
 	python3 flow/own_signoff.py --revision eco
 
-# hand-off views of a routed revision, each revision into its own folder
-.PHONY: views check_views
+# hand-off views of both revisions, each into its own folder: build/dcr/views and build/dcr_eco/views; one revision's
+# views with revision_views and check_revision_views, the VIEWS_* variables naming its files
+.PHONY: views check_views revision_views check_revision_views
+ECO_VIEWS := VIEWS_DB=$(ECO_BUILD)/final.odb VIEWS_NETLIST=$(ECO_BUILD)/final.v VIEWS_SPEF=$(ECO_BUILD)/final.spef \
+  VIEWS_DIR=$(ECO_BUILD)/views VIEWS_RTL="$(ECO_RTL_FILES)"
+views: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
+	$(MAKE) --no-print-directory revision_views
+	$(MAKE) --no-print-directory revision_views $(ECO_VIEWS)
+
+check_views: eco_rtl
+	@status=0; \
+	  $(MAKE) --no-print-directory check_revision_views || status=1; \
+	  $(MAKE) --no-print-directory check_revision_views $(ECO_VIEWS) || status=1; \
+	  exit $$status
+
 VIEWS_DB ?= $(BUILD)/final.odb
 VIEWS_NETLIST ?= $(BUILD)/final.v
 VIEWS_SPEF ?= $(BUILD)/final.spef
@@ -371,7 +384,7 @@ define run_view
 	@echo "$(notdir $@): done, $$(cat $(VIEWS_DIR)/logs/$(notdir $@).time)"
 endef
 
-views: $(VIEW_FILES)
+revision_views: $(VIEW_FILES)
 	@echo "views of $(VIEWS_DB) in $(VIEWS_DIR)"
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(abspath $(VIEWS_GDS))
@@ -397,7 +410,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEW_DB) $(VIEW_SPEF) $(VIEW_SCRIPTS) $(wildcard
 	$(call run_view,constraints,SDC=constraints/$*.sdc)
 
 # pins of the views against the rtl's ports, clocks and port budgets
-check_views:
+check_revision_views:
 	@mkdir -p $(VIEWS_DIR)/logs
 	RTL_FILES="$(VIEWS_RTL)" RTL_PORTS=$(VIEWS_DIR)/logs/rtl_ports.txt $(YOSYS) flow/rtl_ports.tcl > $(VIEWS_DIR)/logs/rtl_ports.log
 	VIEWS_DIR=$(VIEWS_DIR) RTL_PORTS=$(VIEWS_DIR)/logs/rtl_ports.txt $(OPENROAD) flow/check_views.tcl
