@@ -9,18 +9,23 @@ delivered in two revisions, the base (up-chirp only) and the ECO revision with
 Ports and registers are specified in the Trumpeter-DCR interface document,
 and function, floorplan and clocking in the Trumpeter-DCR specification.
 
-Unless a table names another source, figures come from the final run
-(``make signoff`` at commit 753d478, run record Final run), its reports in
-``build/dcr/reports/`` and the views that ``make views`` writes from its
-database. Timing is in ps at the corners SS (0.63 V, 100 C), TT and FF.
+Unless a table names another source, figures come from the closure run
+(``make signoff`` at commit dade5bc, run record Closure run), its reports in
+``build/dcr/reports/``, the sign-off command's reports and the views written
+from its database. Timing is in ps at the corners SS (0.63 V, 100 C), TT and
+FF.
 
 Views
 -----
 
-``make views`` writes the views of the routed database as it stands and
-never runs the flow. Each file takes the name of the design.
+``make views`` writes the views of both revisions, the base into
+``build/dcr/views/`` and the ECO revision into ``build/dcr_eco/views/``. It
+first brings both routed databases up to date, so on a stale tree it runs the
+flow and the ECO stage. ``make revision_views`` writes the views of one routed
+database as it stands and never runs the flow. Each file takes the name of
+the design.
 
-.. list-table:: Views of a revision, in ``build/dcr/views/``
+.. list-table:: Views of a revision, in ``build/dcr/views/`` or ``build/dcr_eco/views/``
    :header-rows: 1
    :widths: 26 74
 
@@ -57,15 +62,18 @@ in them, ``scan_out`` keeps clock-to-output arcs although func cuts it, and
 the test modes are timed with the shift and capture SDC. The models list
 ``VDD`` and ``VSS`` as plain input pins with no arcs.
 
-The ECO revision's views come from the same target with its own files::
+By default ``revision_views`` takes the base revision's files. For the ECO
+revision ``make views`` names its files in the ``VIEWS_*`` variables, as in::
 
-   make views VIEWS_DB=build/dcr_eco/final.odb VIEWS_NETLIST=build/dcr_eco/final.v \
+   make revision_views VIEWS_DB=build/dcr_eco/final.odb VIEWS_NETLIST=build/dcr_eco/final.v \
      VIEWS_SPEF=build/dcr_eco/final.spef VIEWS_DIR=build/dcr_eco/views
 
-``make check_views`` holds a revision's views (``VIEWS_DIR``) against its RTL
-files (``VIEWS_RTL``, for the ECO revision the patched copy under
-``build/``). It reads the ports of the RTL top with ``read_slang`` and the
-clocks from ``design.json``. It fails with a named problem in any of these
+``make check_revision_views`` holds one revision's views (``VIEWS_DIR``)
+against its RTL files (``VIEWS_RTL``). ``make check_views`` runs it on both
+revisions, the base's views against ``rtl/`` and the ECO revision's against
+the patched copy in ``build/eco/rtl/``, which it patches first, and fails if
+either fails. The check reads the ports of the RTL top with ``read_slang`` and
+the clocks from ``design.json``. It fails with a named problem in any of these
 cases:
 
 * the abstract, a model or the netlist lacks one of the RTL's port bits, adds
@@ -78,7 +86,8 @@ cases:
   at both -max and -min, where the port is neither held constant nor bounded
   as an asynchronous input.
 
-On the base revision's views it passes:
+On a copy of the closure run's views in ``build/views_base`` (``make
+check_revision_views VIEWS_DIR=build/views_base``) it passes:
 
 .. code-block:: text
 
@@ -93,9 +102,9 @@ On the base revision's views it passes:
    func           clocks clk_sample on clk_sample, clk_fabric on clk_fabric; 202 ports with delays, 2 held constant, 1 bounded as asynchronous
    shift          clocks clk_sample on clk_sample, clk_fabric on clk_fabric; 205 ports with delays, 0 held constant, 0 bounded as asynchronous
    capture        clocks clk_sample on clk_sample, clk_fabric on clk_fabric; 205 ports with delays, 0 held constant, 0 bounded as asynchronous
-   check_views: the views in build/dcr/views match the rtl's 207 port bits and carry every clock and port budget
+   check_views: the views in build/views_base match the rtl's 207 port bits and carry every clock and port budget
 
-It was seen to fail on a copy of those views in ``build/dcr/views_damaged``
+It was seen to fail on a copy of those views in ``build/views_damaged``
 with the pin ``adc_trig`` taken out of the abstract, the ``clock`` attribute
 of ``clk_fabric`` taken out of the TT model, and the two output delays of
 ``hresp`` taken out of the func SDC:
@@ -105,7 +114,7 @@ of ``clk_fabric`` taken out of the TT model, and the two output delays of
    problem: abstract lacks 1 of the rtl's ports: adc_trig
    problem: model TT has no clock pin clk_fabric
    problem: func gives no output delay to hresp
-   check_views: 3 problems in build/dcr/views_damaged
+   check_views: 3 problems in build/views_damaged
 
 Outline and pins
 ----------------
@@ -117,7 +126,7 @@ so the chip routes no signal across the block. Pins are 0.084 x 0.024 um
 on M4 at the west and east edges and 0.024 x 0.084 um on M5 at the north and
 south edges, each touching the outline.
 
-.. list-table:: Signal pins, abstract of the final run's database
+.. list-table:: Signal pins, abstract of the closure run's database
    :header-rows: 1
    :widths: 28 10 8 8 46
 
@@ -163,7 +172,7 @@ Power
 Supply pins and straps
 ~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Supply straps over the block, final run
+.. list-table:: Supply straps over the block, closure run
    :header-rows: 1
    :widths: 12 14 14 14 46
 
@@ -223,7 +232,7 @@ it. The bump pattern is generated from the outline and the M9 straps by
    * - Feed points
      - 319 on ``VDD`` and 348 on ``VSS``, on the straps under the pads
 
-.. list-table:: Power and static IR drop at SS on the workload, final run
+.. list-table:: Power and static IR drop at SS on the workload, closure run
    :header-rows: 1
 
    * - Figure
@@ -231,13 +240,14 @@ it. The bump pattern is generated from the outline and the M9 straps by
      - Measured
    * - Drop on ``VDD``
      - 3% of 0.63 V
-     - 2.05% (12.9 mV), at delay bank 4
+     - 1.41% (8.9 mV), at delay bank 4
    * - Drop on ``VSS``
      - 3% of 0.63 V
-     - 1.65% (10.4 mV), at delay bank 9
+     - 1.42% (9.0 mV), at a hold buffer of the delay line next to delay
+       bank 1
    * - Power
      -
-     - 124.6 mW, of which 75.1 mW in the SRAMs
+     - 99.8 mW, of which 51.0 mW in the SRAMs
 
 The drop is the block's own, from the pads down. The drop of the chip's
 package and of its mesh up to the pads adds to it, so the chip's share of the
@@ -280,7 +290,7 @@ registers. The mean arrival is the figure that the port budgets count from.
 The models' clock tree paths are what a chip-level timer reads from the
 Liberty views.
 
-.. list-table:: Insertion delay in func mode (ps), final run, from the clock report and the views' models
+.. list-table:: Insertion delay in func mode (ps), closure run, from the clock report and the views' models
    :header-rows: 1
 
    * - Clock
@@ -292,54 +302,59 @@ Liberty views.
      - Model max (rise)
    * - ``clk_sample``
      - SS
-     - 381.0
-     - 349.0
-     - 423.0
-     - 326.9
-     - 436.5
+     - 313.7
+     - 293.9
+     - 340.1
+     - 272.6
+     - 344.7
    * - ``clk_sample``
      - TT
-     - 283.9
-     - 257.3
-     - 318.0
-     - 242.5
-     - 330.5
+     - 234.7
+     - 219.3
+     - 257.7
+     - 204.9
+     - 261.8
    * - ``clk_sample``
      - FF
-     - 229.2
-     - 205.4
-     - 258.9
-     - 195.0
-     - 270.4
+     - 189.9
+     - 176.9
+     - 211.1
+     - 166.8
+     - 214.4
    * - ``clk_fabric``
      - SS
-     - 136.3
-     - 128.8
-     - 140.1
-     - 110.1
-     - 130.4
+     - 124.1
+     - 119.6
+     - 129.1
+     - 101.1
+     - 117.0
    * - ``clk_fabric``
      - TT
-     - 100.3
-     - 94.1
-     - 102.6
-     - 81.8
-     - 95.9
+     - 91.8
+     - 88.1
+     - 95.4
+     - 75.7
+     - 87.4
    * - ``clk_fabric``
      - FF
-     - 80.1
-     - 74.4
-     - 81.7
-     - 65.8
-     - 76.9
+     - 73.4
+     - 69.9
+     - 76.4
+     - 61.3
+     - 70.8
 
-The first three columns come from ``make clock_report`` on the final
-database (``clock_func_*.txt``), with clocks propagated and the extracted
+The first three columns come from ``make clock_report`` on the closure run's
+final database (``clock_func_*.txt``), with clocks propagated and the extracted
 parasitics, each register taken midway between its early and late arrival.
 The SRAM clock pins hang on the ``clk_sample`` register tree and are not
 counted as registers there. The chip balances its own sinks of each clock
 against the mean arrival, since the port budgets below assume that the
 other end of each port path is clocked at that time.
+
+The constraints hold every pin of both trees to a transition of 85 ps
+(Trumpeter-DCR specification, section Clock and power), so the written SDC
+carries that limit too. The clock report finds no pin over it in any mode or
+corner, and the worst is 77.6 ps at SS.
 
 Port budgets
 ------------
@@ -351,7 +366,7 @@ nearest the mean at all three corners. Sign-off resolves the reference at
 each corner on its own, while the written SDC keeps one register for all
 three.
 
-.. list-table:: Reference registers in the written SDC, final run
+.. list-table:: Reference registers in the written SDC, closure run
    :header-rows: 1
    :widths: 16 14 44 26
 
@@ -361,23 +376,23 @@ three.
      - Offset from the mean, SS / TT / FF (ps)
    * - func, capture
      - ``clk_sample``
-     - ``lane[2].mixer/rounded_q[2]_reg/CLK``
-     - -0.1 / -0.1 / 0.0
+     - ``fir_mac/lane[0].sum_i[7]_reg/CLK``
+     - 0.0 / +0.1 / +0.1
    * - func, capture
      - ``clk_fabric``
-     - ``ahb_slave/hrdata[9]_reg/CLK``
-     - -0.7 / +0.3 / +0.7
+     - ``ahb_slave/hrdata[2]_reg/CLK``
+     - -2.2 / -1.2 / -0.5
    * - shift
      - ``clk_sample``
-     - ``adc_capture/port_data[34]_reg/CLK``
-     - +0.1 / -0.2 / 0.0
+     - ``delay_line/bank[2].memory.rdata[62]_reg/CLK``
+     - 0.0 / 0.0 / +0.1
    * - shift
      - ``clk_fabric``
-     - ``request_channel/acknowledge_sync_stage.first_stage_reg/CLK``
-     - -0.1 / 0.0 / +0.1
+     - ``ahb_slave/hrdata[29]_reg/CLK``
+     - -0.1 / -0.1 / -0.1
 
 In shift mode the scan-enabled clock gates pass no edge in the timer, so the
-registers behind them drop out of the mean, which is 407.6 ps for
+registers behind them drop out of the mean, which is 319.2 ps for
 ``clk_sample`` at SS in that mode.
 
 .. list-table:: Port budgets from the constraints, all modes unless named
@@ -429,15 +444,15 @@ registers behind them drop out of the mean, which is 407.6 ps for
 The port environment in every mode is a ``BUFx2_ASAP7_75t_R`` driving each
 input, clocks included, and 10 fF on each output. Setup uncertainty is 25 ps
 and hold uncertainty 8 ps. Cells and nets are derated by 5% early and late,
-and the SRAMs, whose views are typical-only, by 10%. In sign-off the ports'
-registers lay within 40.1 ps of the mean arrival against a limit of 44 ps
-(final run, sign-off check clocks).
+and the SRAMs, whose views are typical-only, by 10%. In sign-off the port
+registers of ``clk_sample`` lay within 8.6 ps of the mean arrival in func
+mode against a limit of 44 ps (closure run, sign-off check clocks).
 
 Seen at the pins, the models give the following windows, worst over the bits
 of each group. A setup value below zero means that data may arrive after the
 clock edge at the pin, because the clock reaches the registers later.
 
-.. list-table:: Timing at the pins from the models (ps), views of the final run
+.. list-table:: Timing at the pins from the models (ps), views of the closure run
    :header-rows: 1
    :widths: 30 14 14 14 28
 
@@ -447,40 +462,40 @@ clock edge at the pin, because the clock reaches the registers later.
      - FF
      - Clock
    * - ADC inputs, setup
-     - -169.6
-     - -148.8
-     - -133.4
+     - -114.5
+     - -103.9
+     - -93.5
      - ``clk_sample``
    * - ADC inputs, hold
-     - 248.3
-     - 200.1
-     - 173.0
+     - 185.9
+     - 153.4
+     - 133.5
      - ``clk_sample``
    * - AHB inputs, setup
-     - 150.9
-     - 95.4
-     - 65.3
+     - 169.2
+     - 108.9
+     - 76.1
      - ``clk_fabric``
    * - AHB inputs, hold
-     - 66.2
-     - 51.0
-     - 45.9
+     - 41.9
+     - 37.0
+     - 36.6
      - ``clk_fabric``
    * - FFT outputs, clock to output at 11.52 fF
-     - 536.1 to 565.9
-     - 392.9 to 409.7
-     - 311.2 to 322.7
+     - 454.2 to 489.6
+     - 332.9 to 353.0
+     - 263.2 to 276.0
      - ``clk_sample``
    * - AHB outputs, clock to output at 11.52 fF
-     - 264.2 to 305.2
-     - 191.7 to 215.4
-     - 149.8 to 165.3
+     - 252.6 to 294.2
+     - 182.4 to 206.6
+     - 141.7 to 157.2
      - ``clk_fabric``
 
-No data port reaches an SRAM. A query of the final database finds every path
-from an input and to an output ending at a register, and only the
-``clk_sample`` tree reaching the SRAM clock pins. The models' setup, hold and
-clock-to-output arcs therefore hold no SRAM delay.
+No data port reaches an SRAM. A trace through the closure run's final
+netlist finds every path from an input and to an output ending at a register,
+and only the ``clk_sample`` tree reaching the SRAM clock pins. The models'
+setup, hold and clock-to-output arcs therefore hold no SRAM delay.
 
 Resets and clock control
 ------------------------
@@ -552,7 +567,7 @@ The chains are stitched by location and never cross a clock domain. The scan
 flops have only an inverted output, so every flop inverts, and a chain with
 an odd number of flops shows its input inverted at ``scan_out``.
 
-.. list-table:: Scan chains, final run (``scan_chains.txt``)
+.. list-table:: Scan chains, closure run (``scan_chains.txt``)
    :header-rows: 1
 
    * - Chains
@@ -619,12 +634,15 @@ and no layout in the kit. It follows that:
 
 * The GDS holds them as empty cells, which the chip's stream must fill or
   keep as black boxes, and LVS traced metal to their LEF pins only.
-* Every timing figure on an SRAM path is an estimate. The block's worst hold
-  slack (+5.3 ps at FF, into the address and data pins of delay bank 5) is
-  one. Its worst setup slack (+8.7 ps at SS) is on a path between registers.
-* Power (124.6 mW) and the IR drop figures are estimates, resting on the
-  SRAMs' Liberty power with 1.5 mW added to each.
-* The DRC deck saw only the sampled windows of the die (69 of 345).
+* Every timing figure on an SRAM path is an estimate. The worst hold slack
+  into an SRAM (+10.2 ps at FF, into the write data pins of delay bank 0) is
+  one. The block's worst setup slack (+10.8 ps at SS) and worst hold slack
+  (+10.0 ps at FF) are on paths between registers.
+* Power (99.8 mW, of which 51.0 mW in the SRAMs) and the IR drop figures are
+  estimates, resting on the SRAMs' Liberty power alone, about 3.2 mW for
+  each macro.
+* The DRC deck saw only the sampled windows of the die (69 of 345 in each of
+  five draws).
 
 The models' port arcs hold no SRAM delay, so they are not estimates in this
 sense. Like all of the block's timing, they rest on one extraction for every
