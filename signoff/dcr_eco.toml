@@ -138,8 +138,8 @@ max = 1.7
 [frozen]
 start = "build/dcr/final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["chirp.second_trigger_reg", "registers.triangle_reg", "registers._0895_", "registers._0909_", "registers._0917_"]
-reason = "the ECO adds the toggle and the TRIANGLE flop on existing clock leaves, and sweeps the inverters that carried start rate bits to the rate register alone, since that load now takes the negated rate from the new cells; the swept names follow the base database and stand in build/dcr_eco/reports/eco_removed.txt"
+except = ["chirp.second_trigger_reg", "registers.triangle_reg"]
+reason = "the ECO adds the toggle and the TRIANGLE flop on existing clock leaves; the patch rectifies the changed registers' inputs at existing nets, so no gate of the old cones is left dead and none is removed (build/dcr_eco/reports/eco_removed.txt lists what a sweep removes)"
 
 # instances added or moved
 [[goal]]
