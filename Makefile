@@ -242,7 +242,8 @@ INPUTS_eco_2_patch := flow/eco_triangle.tcl flow/eco_cones.py $(ECO_FLOW) $(BUIL
   $(BUILD)/final.spef $(ECO_BUILD)/1_synth.v
 INPUTS_eco_3_repair := flow/eco_triangle_repair.tcl flow/extract.tcl $(ECO_FLOW) $(ECO_BUILD)/2_patch.odb
 INPUTS_eco_4_repair := flow/eco_triangle_repair.tcl flow/extract.tcl $(ECO_FLOW) $(ECO_BUILD)/3_repair.odb
-INPUTS_eco_5_final := flow/eco_triangle_final.tcl flow/extract.tcl flow/stream.py flow/shrink_image.py $(ECO_FLOW) \
+INPUTS_eco_5_final := flow/eco_triangle_final.tcl flow/extract.tcl flow/stream.py flow/shrink_image.py flow/eco_picture.py \
+  $(ECO_FLOW) \
   $(ECO_BUILD)/final.odb
 
 SETTINGS_eco_1_synth := flow/settings.tcl:paths,libraries,synthesis
