@@ -242,8 +242,7 @@ INPUTS_eco_2_patch := flow/eco_triangle.tcl flow/eco_cones.py $(ECO_FLOW) $(BUIL
   $(BUILD)/final.spef $(ECO_BUILD)/1_synth.v
 INPUTS_eco_3_repair := flow/eco_triangle_repair.tcl flow/extract.tcl $(ECO_FLOW) $(ECO_BUILD)/2_patch.odb
 INPUTS_eco_4_repair := flow/eco_triangle_repair.tcl flow/extract.tcl $(ECO_FLOW) $(ECO_BUILD)/3_repair.odb
-INPUTS_eco_5_final := flow/eco_triangle_final.tcl flow/extract.tcl flow/stream.py flow/shrink_image.py flow/eco_picture.py \
-  $(ECO_FLOW) \
+INPUTS_eco_5_final := flow/eco_triangle_final.tcl flow/extract.tcl flow/stream.py flow/shrink_image.py $(ECO_FLOW) \
   $(ECO_BUILD)/final.odb
 
 SETTINGS_eco_1_synth := flow/settings.tcl:paths,libraries,synthesis
@@ -294,6 +293,12 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/5_final.hash $(ECO_BUILD)/final.spef
 $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.gds ;
 
 eco_triangle: $(ECO_BUILD)/final.gds
+
+# the added cells in red over the base cells, from the ECO's final database
+.PHONY: eco_picture
+eco_picture:
+	@test -f $(ECO_BUILD)/final.odb || { echo "no database $(ECO_BUILD)/final.odb"; exit 1; }
+	$(OPENROAD) flow/eco_picture.tcl
 
 # the project's own sign-off scripts, on the final netlist and database unless others are named
 .PHONY: scan_flush reset_xcheck vt_share netlist

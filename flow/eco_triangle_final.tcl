@@ -84,7 +84,7 @@ foreach {title items} [list added $added removed $removed resized $resized moved
 write_file $report_dir/eco_instances.txt "[join $lines \n]\n"
 puts [lindex $lines 0]
 
-# layout picture of the whole block, cells by unit, supply
+# layout pictures: the whole block as the base's, and the region that holds the added cells, cells by unit, supply
 # straps and fill left out
 set picture_options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option [list "Misc/Module view" true] \
@@ -93,12 +93,10 @@ save_image -width 2400 {*}$picture_options $report_dir/final_full.png
 exec klayout -zz -rd source=$report_dir/final_full.png -rd target=$report_dir/final.png \
   -r flow/shrink_image.py 2>@1
 set units [$block getDbUnitsPerMicron]
-set boxes {}
 set area {}
 foreach item $added {
   set box [[$block findInst [lindex $item 0]] getBBox]
   set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  lappend boxes "[lindex $item 0] $corners"
   if {$area eq {}} {
     set area $corners
   } else {
@@ -106,16 +104,14 @@ foreach item $added {
       [expr {max([lindex $area 2], [lindex $corners 2])}] [expr {max([lindex $area 3], [lindex $corners 3])}]]
   }
 }
-write_file $report_dir/eco_added_boxes.txt "[join $boxes \n]\n"
-
-# the added cells in red over the base cells, in the area that holds them
 if {$area ne {}} {
   set margin [expr {5 * $units}]
   set area_um [lmap value [list [expr {[lindex $area 0] - $margin}] [expr {[lindex $area 1] - $margin}] \
     [expr {[lindex $area 2] + $margin}] [expr {[lindex $area 3] + $margin}]] {expr {double($value) / $units}}]
   puts "added cells lie within [format {%.1f %.1f %.1f %.1f} {*}$area_um] um"
-  exec klayout -zz -rd base=$build_dir/base_dump.txt -rd added=$report_dir/eco_added_boxes.txt -rd area=$area_um \
-    -rd units=$units -rd target=$report_dir/final_added.png -r flow/eco_picture.py 2>@1
+  save_image -width 1200 -area $area_um {*}$picture_options $report_dir/final_added_full.png
+  exec klayout -zz -rd source=$report_dir/final_added_full.png -rd target=$report_dir/final_added.png \
+    -r flow/shrink_image.py 2>@1
 }
 
 # stream from the def, with the kit's cells and layer map; the srams have no layout in the kit
