@@ -13,3 +13,7 @@ set eco_combiners {AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L XOR2x2_ASAP7_75t_L XNOR2
 set eco_combiner_pins {A B Y}
 set eco_inserted_outputs {scan_out*}
 set eco_resynthesis_ps 450
+
+# repair
+set eco_hold_buffer BUFx2_ASAP7_75t_L
+set eco_hold_buffers_per_pin 3

@@ -113,6 +113,36 @@ if {[violations $repair_corners] > 0} {
       incr restored
     }
   }
+
+  # Repair cannot buffer a held base net, so a new cell's input on one (a new scan flop's SI) keeps its hold miss.
+  # A buffer of the patch's own goes in front of that pin instead.
+  set hold_inserted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" || [dict exists $placed_before [$inst getName]] == 0} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [net_driver [$iterm getNet]]
+      if {$driver eq "NULL" || [string match *dbBTerm $driver] || [[$driver getInst] getPlacementStatus] ne "LOCKED"} {
+        continue
+      }
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      for {set count 0} {$count < $eco_hold_buffers_per_pin} {incr count} {
+        set slack [get_property [get_pins $pin_name] slack_min]
+        if {$slack eq "" || $slack >= $hold_margin} {
+          break
+        }
+        set location [lmap value [$inst getLocation] {expr {double($value) / [$block getDbUnitsPerMicron]}}]
+        incr hold_inserted
+        insert_buffer -buffer_cell $eco_hold_buffer -net [[$iterm getNet] getName] -load_pins [list $pin_name] \
+          -location $location -buffer_name eco_hold_$hold_inserted -net_name eco_hold_net_$hold_inserted
+        puts [format "hold buffer eco_hold_%d before %s, slack was %.1f ps" $hold_inserted $pin_name $slack]
+      }
+    }
+  }
   detailed_placement
 
   set after [net_signatures]
