@@ -236,7 +236,7 @@ $(ECO_RTL_FILES): eco_rtl ;
 # the base's final stage writes its database and parasitics with its GDS
 $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/final.v: $(BUILD)/final.gds ;
 
-ECO_FLOW := flow/corners.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl eco/settings.tcl $(SDC_FILES)
+ECO_FLOW := flow/corners.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl $(SDC_FILES)
 INPUTS_eco_1_synth := flow/eco_synth.tcl flow/synth.tcl flow/liberty.tcl flow/clock_gate_map.v $(ECO_RTL_FILES)
 INPUTS_eco_2_patch := flow/eco_triangle.tcl flow/eco_cones.py $(ECO_FLOW) $(BUILD)/1_synth.v $(BUILD)/final.odb \
   $(BUILD)/final.spef $(ECO_BUILD)/1_synth.v

@@ -105,16 +105,17 @@ the flow through global placement, the floorplan and scan check, and
 | `make formal` | bank-access proof at T = 3, 4 and 5, and the recursion's equivalence by PDR |
 | `make formal_induction` | the recursion's equivalence by k-induction (about 30 minutes) |
 | `make cts`, `global_route`, `detail_route`, `eco`, `final` | clock tree, routing, fill, ECO on the routed database, extraction and GDS |
-| `make signoff` | the whole flow to GDS, `signoff run signoff/dcr.toml`, then the own scripts (`RECORD=1` writes `runs/signoff.csv`) |
+| `make signoff` | both revisions: the base through the flow to GDS, `signoff run signoff/dcr.toml` and the own scripts, then the ECO revision, `signoff run signoff/dcr_eco.toml` and the own scripts on its files; fails if either fails (`RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` applies the release bars) |
 | `make clock_report` | skew, insertion delay and clock slew at every corner and mode |
 | `make scan_flush`, `reset_xcheck`, `vt_share` | own sign-off scripts on the final netlist and database |
-| `make own_signoff` | every own script, each miss held against `signoff/pending` |
-| `make eco_trial` | instance count of the triangle ECO's trial synthesis |
+| `make own_signoff` | every own script on both revisions, each miss held against `signoff/pending` |
+| `make eco_triangle` | the triangle ECO on the base's routed database, into `build/dcr_eco/` |
+| `make eco_trial` | instance count of the triangle ECO's trial synthesis (an estimate ahead of the ECO stage) |
 | `make eco_region` | free area in the chirp's low-density region of the final layout against the ECO's count |
 | `make eco_rtl`, `eco_tb` | the triangle ECO's RTL and bench, patched copies in `build/eco/` |
 | `make eco_formal` | proof that the patched RTL with `TRIANGLE` at 0 equals the frozen RTL |
 | `make ci_eco` | the ECO configuration's lock, design and bench checks on the patched copies |
-| `make views`, `check_views` | hand-off views of a routed revision, and their pins, clocks and port budgets against the RTL |
+| `make views`, `check_views` | hand-off views of both revisions in `build/dcr/views/` and `build/dcr_eco/views/`, and their pins, clocks and port budgets against each revision's RTL |
 | `python3 model/gen_cases.py` | rewrites the bench vectors in `tests/cases/` |
 
 A stage reruns only when the content of its inputs changes. `THREADS`
