@@ -139,7 +139,7 @@ if {[violations $repair_corners] > 0} {
         incr hold_inserted
         insert_buffer -buffer_cell $eco_hold_buffer -net [[$iterm getNet] getName] -load_pins [list $pin_name] \
           -location $location -buffer_name eco_hold_$hold_inserted -net_name eco_hold_net_$hold_inserted
-        puts [format "hold buffer eco_hold_%d before %s, slack was %.1f ps" $hold_inserted $pin_name $slack]
+        puts [format "hold buffer %d before %s, slack was %.1f ps" $hold_inserted $pin_name $slack]
       }
     }
   }

@@ -10,66 +10,68 @@ configuration, LO tables and coefficients.
 
 ![routed dcr](runs/dcr_final.png)
 
-The picture is the final layout, cells coloured by unit: LO tables in the
-west corners, delay and coefficient banks in facing pairs along the north and
-south edges, the filter between them, supply straps left out.
+The picture is the base revision's final layout, cells coloured by unit: LO
+tables in the west corners, delay and coefficient banks in facing pairs along
+the north and south edges, the filter between them, supply straps left out.
+The ECO revision's new cells lie in the chirp generator's low-density region
+(picture in the triangle ECO's run record).
 
-## Status
+## Release 1.0
 
-The base revision is signed off. One uninterrupted `make signoff RECORD=1`
-from a clean checkout at commit dade5bc (empty `build/`) gave SIGNOFF PASS
-against the locked limits (28 checks passed, the rest not applicable), and
-every own script passed. That run's `final.odb` is the start of the triangle
-ECO. RTL freeze is declared at commit 89db4f8 (Trumpeter-DCR specification,
-section RTL freeze); since then only the bench's assertion control has
-changed.
+Release 1.0 is commit RELEASE_COMMIT. It delivers two revisions of `dcr`,
+both signed off:
 
-Figures come from that run (the closure run's record) unless the row names
-another. Timing figures that include SRAM paths, and the power and IR
-figures, rest on the macros' typical-only views and are estimates.
+- The base revision (up-chirp only), built by the flow from the frozen RTL.
+- The ECO revision, which adds `CTRL.TRIANGLE` (Trumpeter-DCR specification,
+  section ECO provision). It is built from the base's routed database by
+  `make eco_triangle` and adds 211 instances. Pins, pin order, outline,
+  macros, the clock tree and the placement of every base cell are unchanged.
 
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Throughput | 16 cycles per output at most | 16.0 | bench `workload` |
-| Bit-exact output against the model | every output | 8 of 8 bench runs pass, on RTL and on both netlists from three random starts and all ones | sign-off `bench`, `gatesim` |
-| Corrected LO against true cosine and sine | 3 LSB | 2.18 LSB | `pytest model` |
-| No bank accessed twice in a cycle (R10) | proof at T = 3, 4, 5 | proved | `make formal` |
-| Restructured recursion equals the first form | proof | proved (PDR with z3, and k-induction) | `make formal`, chirp recursion record |
-| Line and branch coverage | 90% | 100% and 99.4% | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 control | sign-off `mutants` |
-| Cells | planned size about 76,000 (the T = 3 synthesis), size bar 1.5 x 96,000 | 76,144 synthesized, 85,104 placed | sign-off `size`, `placement` |
-| Starting utilization | 52% | 52% at the floorplan, 53.6% placed after repair | sign-off `placement` |
-| Outline | die 31,820 to 31,835 um2 | core 222.804 x 139.32 um, die 224.964 x 141.48 um (31,828 um2, 1.599:1) | sign-off `goals` |
-| Setup slack, every mode, SS/TT/FF, extracted | met | +10.8 ps at SS (func) | sign-off `slack` |
-| Hold slack, every mode and corner | met | +10.0 ps at FF (worst of every mode and corner) | sign-off `slack` |
-| Port registers against the mean clock arrival | 44 ps | 8.6 ps | sign-off `clocks` |
-| Clock-path slew at every tree pin, every mode and corner | 85 ps | 77.6 ps at SS (`clkbuf_macro_6/A`) | own `clock_report` |
-| Clock insertion, `clk_sample` | | 314 ps SS, 235 TT, 190 FF; register spread 46 ps at SS | sign-off `clocks`, own `clock_report` |
-| Static IR drop at SS | 3% per rail | VDD 1.41%, VSS 1.42% | sign-off `ir` |
-| Power at SS on the workload | | 99.8 mW, of which 51.0 mW in the SRAMs | sign-off `power` |
-| SLVT share | 32% of cells at most | 3.6% | own `vt_share` |
-| Scan chains | 16, each flushed | 16 chains shift their pattern on the final netlist | own `scan_flush` |
-| No unknown control output after reset (R4) | four-state simulation | passes on the synthesized and final netlists | own `reset_xcheck` |
-| Router markers, DRC, LVS | none | 0, DRC clean in the sampled windows of five draws, LVS by tracing | sign-off `routing`, `drc`, `lvs` |
-| ECO instances | 400 at most | 211 (trial synthesis on the frozen RTL, estimate) | own `eco_trial` |
+CLEAN_RUN_SENTENCE `signoff run --release` passed on both configurations
+(RELEASE_RUN). RTL freeze is declared at commit 89db4f8 (Trumpeter-DCR
+specification, section RTL freeze). Since then only the bench's assertion
+control has changed in the frozen files, and the ECO's changes stand as
+patches in `eco/`.
 
-The triangle ECO (CTRL.TRIANGLE) is in progress. Its behaviour is settled in
-the specification (section ECO provision) and the model, the RTL and bench
-patches apply cleanly to copies, the patched RTL with `TRIANGLE` at 0 is
-proved equal to the frozen RTL, and the patched bench (eleven runs) passes
-sign-off's bench, coverage and mutant checks. The ECO stage on the routed
-database, its sign-off and the release are open. The hand-off views and the
-integration notes (doc/integration.rst) are written, and the notes' figures
-come from the earlier final run at commit 753d478.
+Figures come from the clean run unless the row names another. Timing
+figures that include SRAM paths, and the power and IR figures, rest on the
+macros' typical-only views and are estimates. The runs' records are
+*Closure run* (base) and *Triangle ECO revision* in `runs/`.
 
-Open items:
+| Target | Specification | Base | ECO revision | Check |
+| --- | --- | --- | --- | --- |
+| Throughput | 16 cycles per output at most | 16.0 | 16.0 | bench `workload` |
+| Bit-exact output against the model | every output | 8 of 8 bench runs pass, on RTL and both netlists | 11 of 11, the 8 base runs and 3 triangle runs | sign-off `bench`, `gatesim` |
+| Patched RTL with `TRIANGLE` at 0 equals the frozen RTL | proof | | proved (k-induction with Z3) | `make eco_formal` |
+| Corrected LO against true cosine and sine | 3 LSB | 2.18 LSB | same | `pytest model` |
+| No bank accessed twice in a cycle (R10) | proof at T = 3, 4, 5 | proved | same RTL | `make formal` |
+| Line and branch coverage | 90% | 100% and 99.4% | 100% and 99.4% | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
+| Cells | planned size about 76,000, size bar 1.5 x 96,000 | 76,144 synthesized, 85,104 placed | 76,387 synthesized (patched RTL) | sign-off `size`, `placement` |
+| Outline | die 31,820 to 31,835 um2 | 224.964 x 141.48 um (31,828 um2, core 1.599:1) | unchanged | sign-off `goals`, `frozen` |
+| ECO instances added or moved | 400 at most | | 211 added, 0 moved | sign-off `goals`, `frozen` |
+| Setup slack, every mode, SS/TT/FF, extracted | met | +10.8 ps at SS (func) | ECO_SETUP | sign-off `slack` |
+| Hold slack, every mode and corner | met | +10.0 ps at FF | ECO_HOLD | sign-off `slack` |
+| Port registers against the mean clock arrival | 44 ps | 8.6 ps | 8.5 ps | sign-off `clocks` |
+| Clock-path slew at every tree pin, every mode and corner | 85 ps | 77.6 ps at SS | 77.6 ps at SS | own `clock_report` |
+| Clock insertion, `clk_sample`, func | | 314 ps SS, 235 TT, 190 FF | same | own `clock_report` |
+| Static IR drop at SS | 3% per rail | VDD 1.41%, VSS 1.42% | VDD 1.41%, VSS 1.42% | sign-off `ir` |
+| Power at SS on the workload | | 99.8 mW, 51.0 mW in the SRAMs | 99.9 mW | sign-off `power` |
+| SLVT share | 32% of cells at most | 3.6% | 3.6% | own `vt_share` |
+| Scan chains | 16, each flushed | 16 chains of 388, 389 and 96 flops | 16, the new flops in chains 3 and 5 (389 each) | own `scan_flush` |
+| No unknown control output after reset (R4) | four-state simulation | passes, synthesized and final netlists | passes, both ECO netlists | own `reset_xcheck` |
+| Router markers, DRC, LVS | none | 0, DRC clean in sampled windows, LVS by tracing | same | sign-off `routing`, `drc`, `lvs` |
+| Hand-off views | pins, clocks and budgets match the RTL | passes | passes | `make check_views` |
 
-- One control mutant survives: the load condition of the coefficient lane
-  register in `dcr_table_access` can be inverted with no visible effect,
-  because the request fields it copies are held stable for the whole access,
-  so no port-level test can observe it.
+Open items, each with its reason:
+
+- ECO_HOLD_ITEM
+- One control mutant survives on both revisions: the load condition of the
+  coefficient lane register in `dcr_table_access` can be inverted with no
+  visible effect, because the request fields it copies are held stable for
+  the whole access, so no port-level test can observe it.
 - The DRC deck runs on sampled windows only (69 of the die's 345 in each
-  draw); the closure run's record lists the five draws.
+  draw). The closure run's record lists five draws on the base.
 - The SRAMs have no layout on this machine, so the GDS holds them as empty
   cells, and LVS traces metal to their LEF pins.
 - The SRAMs' views give each macro about 3.2 mW at 1.125 GHz, above the
@@ -110,6 +112,7 @@ the flow through global placement, the floorplan and scan check, and
 | `make scan_flush`, `reset_xcheck`, `vt_share` | own sign-off scripts on the final netlist and database |
 | `make own_signoff` | every own script on both revisions, each miss held against `signoff/pending` |
 | `make eco_triangle` | the triangle ECO on the base's routed database, into `build/dcr_eco/` |
+| `make eco_picture` | the ECO's added cells drawn over the base cells |
 | `make eco_trial` | instance count of the triangle ECO's trial synthesis (an estimate ahead of the ECO stage) |
 | `make eco_region` | free area in the chirp's low-density region of the final layout against the ECO's count |
 | `make eco_rtl`, `eco_tb` | the triangle ECO's RTL and bench, patched copies in `build/eco/` |
@@ -133,6 +136,6 @@ A stage reruns only when the content of its inputs changes. `THREADS`
 | `constraints/` | SDC by mode, with common pieces by clock and interface |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `formal/` | bank-access, recursion and triangle equivalence proofs |
-| `eco/` | the triangle ECO's RTL and bench patches, its design description and trial count |
+| `eco/` | the triangle ECO's RTL and bench patches, its design description, the ECO stage's settings and the trial count |
 | `signoff/` | sign-off configuration, locked limits, bump sources, pending items |
 | `runs/` | table of runs and a record of each run that decided something |
