@@ -586,7 +586,9 @@ single-cycle paths. The trial synthesis of the ECO counts its added and
 rewired instances against the limit of 400 (``make eco_trial``). On the
 frozen RTL it gives 211 (163 new cells, two of them flops, and 48 rewired),
 an estimate. The ECO itself is made by a scripted stage on the base's routed
-database, and its own count replaces this estimate.
+database (``make eco_triangle``), whose count replaces this estimate: 211
+instances added and none moved, against the limit of 400 (run record
+Triangle ECO revision).
 
 The base layout keeps lower placement density around the chirp generator and
 no spare gates.

@@ -169,3 +169,33 @@ typical-only views and are estimates.
      - 0
      - 10,768
      - Closure run
+   * - triangle ECO on the closure run's database
+     - 9cf536c
+     - ECO revision sign-off (all passed but ``record``)
+     - +10.8
+     - 0
+     - +7.8 FF
+     - 0
+     - 0
+     - 10,792
+     - Triangle ECO revision
+   * - triangle ECO, hold buffer before a new pin on a base net
+     - 06d4354
+     - ECO stage; slack, frozen, routing, placement (``--only``)
+     - +10.8
+     - 0
+     - +10.0 FF
+     - 0
+     - 0
+     - 10,792
+     - Triangle ECO revision
+   * - clean run, both revisions
+     - 9cf536c, fb18d65
+     - sign-off of both, SIGNOFF PASS
+     - +10.8 (both)
+     - 0
+     - +10.0 FF (both)
+     - 0
+     - 0
+     - 10,768 and 10,792
+     - Closure run, Triangle ECO revision
