@@ -12,8 +12,9 @@ and function, floorplan and clocking in the Trumpeter-DCR specification.
 Unless a table names another source, figures come from the closure run
 (``make signoff`` at commit dade5bc, run record Closure run), its reports in
 ``build/dcr/reports/``, the sign-off command's reports and the views written
-from its database. Timing is in ps at the corners SS (0.63 V, 100 C), TT and
-FF.
+from its database. The ECO revision's figures are given in section ECO
+revision, with their own source. Timing is in ps at the corners SS (0.63 V,
+100 C), TT and FF.
 
 Views
 -----
@@ -115,6 +116,9 @@ of ``clk_fabric`` taken out of the TT model, and the two output delays of
    problem: model TT has no clock pin clk_fabric
    problem: func gives no output delay to hresp
    check_views: 3 problems in build/views_damaged
+
+The check's output on the ECO revision's views is given in section ECO
+revision.
 
 Outline and pins
 ----------------
@@ -588,9 +592,9 @@ an odd number of flops shows its input inverted at ``scan_out``.
      - not inverted
 
 The chains hold 5,922 flops. A full load at 10 ns takes 389 shift cycles
-(3.89 us). The ECO revision stitches its two new flops into ``clk_sample``
-chains, which changes the length and polarity of each chain that takes one.
-Its own scan report gives its chains.
+(3.89 us). In the ECO revision chains 3 and 5 take one new flop each, so both
+hold 389 flops and invert (section ECO revision). The load time stays the
+same.
 
 Loading tables and coefficients
 -------------------------------
@@ -651,18 +655,294 @@ corner.
 ECO revision
 ------------
 
-The ECO revision adds ``CTRL.TRIANGLE`` (``CTRL`` bit 1), which makes every
-second trigger keep the live frequency and negate the rate. It is built from
-the base revision's routed database by the ECO flow, with at most 400
-instances added or moved. Pins, pin order, outline, macros, the clock tree and
-the placement of the base cells stay as they are, so the ECO revision's
-abstract has the base's pins and outline, and the bump pattern holds for
-both. Its timing models, SDC, netlist, parasitics and scan chains are its own
-and come from its own views.
+The ECO revision adds ``CTRL.TRIANGLE`` (``CTRL`` bit 1). While it is set,
+every second trigger keeps the live frequency and negates the rate, so the
+chirp rises and falls in turn, and the phase still restarts on every trigger.
+With the bit clear the ECO revision behaves exactly as the base revision at
+every port and register.
 
 In the base revision ``CTRL.TRIANGLE`` is reserved and reads zero
 (Trumpeter-DCR interface, section Register map), so the base runs up-chirp
-only whatever software writes there. Software selects the triangular waveform
-by setting the bit on the ECO revision. Its exact behaviour, including the
-bit's read-back and what happens when it changes during a run, is given in
-the Trumpeter-DCR specification, section ECO provision.
+only whatever software writes there. In the ECO revision the bit is read and
+written with ``CTRL.RUN``. Software selects the triangular waveform by setting
+it, in the same write that sets ``RUN`` or while the datapath runs, and can
+tell the revisions apart by setting it while idle and reading it back. Which
+trigger reverses, and what happens when the bit changes during a run, when
+``RUN`` falls and at each reset, is given in the Trumpeter-DCR specification,
+section ECO provision.
+
+The ECO revision is built from the base revision's routed database by ``make
+eco_triangle``, with at most 400 instances added or moved. Pins, pin order,
+outline, macros, the clock tree and the placement of the base cells stay as
+they are. The ECO revision's abstract is the base's file, byte for byte, and
+the bump pattern holds for both. Its timing models, SDC, netlist, parasitics
+and scan chains are its own.
+
+The ECO revision's figures come from the clean run, in which ``make signoff``
+rebuilt both revisions from a clean checkout and the ECO stage and its
+sign-off ran at commit fb18d65 (run record Triangle ECO revision), from that
+run's reports in ``build/dcr_eco/reports/`` and from the ECO revision's
+views. The base revision of that run has the closure run's final DEF and
+netlist, byte for byte, and the base figures beside them are those of the
+sections above.
+
+Changes against the base
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: ECO revision against the base
+   :header-rows: 1
+   :widths: 40 24 36
+
+   * - Item
+     - Base
+     - ECO revision
+   * - Instances added
+     -
+     - 211 (2 scan flops, 203 patch cells and 6 repair buffers)
+   * - Base instances moved, removed or resized
+     -
+     - none
+   * - Placed cells
+     - 85,104
+     - 85,315
+   * - Cell area (um2)
+     - 10,768
+     - 10,792
+   * - Pins, pin order, outline, macros, clock tree, base placement
+     -
+     - unchanged
+   * - Clock pins on the trees (registers and SRAMs)
+     - 5,938
+     - 5,940
+   * - Flops in the scan chains
+     - 5,922
+     - 5,924
+   * - Chains 3 and 5
+     - 388 flops each, not inverted
+     - 389 flops each, inverted
+   * - Full scan load at 10 ns
+     - 389 shift cycles (3.89 us)
+     - 389 shift cycles (3.89 us)
+
+The counts come from the sign-off checks frozen and placement and from the
+ECO stage's reports (``eco_instances.txt``, ``eco_cones.txt``). No clock
+buffer is added, removed or moved.
+
+The new cells are placed beside the chirp generator, in the region that the
+ECO stage takes from the base layout (the middle 80% of the chirp generator's
+cells in each direction, grown by 2 um), which spans 37.1 to 90.0 um in x and
+85.6 to 133.6 um in y. Their boxes in the final DEF span 44.0 to 86.1 um in x
+and 92.6 to 126.9 um in y. Of the 211, 199 lie wholly inside the box that
+the floorplan keeps at low density (Trumpeter-DCR specification, section Size
+and floorplan) and the other 12 within 4.1 um of its edges.
+
+.. list-table:: New flops (``eco_cones.txt``)
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Flop
+     - Clock leaf
+     - Scan chain
+   * - ``chirp/second_trigger_reg``
+     - ``clknet_leaf_7_chirp/gclk``, the chirp generator's gated leaf, 21
+       sinks in the base
+     - chain 5, flop 154 of 389 counted from ``scan_in[5]``, between
+       ``registers/start_freq[34]_reg`` and ``registers/start_phase[39]_reg``
+   * - ``registers/triangle_reg``
+     - ``clknet_leaf_17_clk_sample_entry_net_regs``, the registers' leaf, 20
+       sinks in the base
+     - chain 3, flop 222 of 389 counted from ``scan_in[3]``, between
+       ``registers/start_phase[32]_reg`` and ``registers/start_freq[43]_reg``
+
+Scan chains
+~~~~~~~~~~~
+
+Chains 3 and 5 each take one new flop and become 389 flops long. Both
+therefore invert in the ECO revision. The other chains keep their lengths and
+polarities. The scan flush of the clean run shifts a pattern through all 16
+chains of the ECO revision's netlist and finds these lengths and polarities.
+
+.. list-table:: Scan chains, ECO revision (``scan_chains.txt``)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Output
+   * - 0, 1, 6, 8, 10, 11, 13
+     - ``clk_sample``
+     - 388 each
+     - not inverted
+   * - 2, 3, 4, 5, 7, 9, 12, 14
+     - ``clk_sample``
+     - 389 each
+     - inverted
+   * - 15
+     - ``clk_fabric``
+     - 96
+     - not inverted
+
+Timing
+~~~~~~
+
+.. list-table:: Sign-off slack (ps), ECO revision, base in brackets
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +10.8 (+10.8)
+     - +119.9 (+119.5)
+     - +161.7 (+161.5)
+     - +23.6 (+23.6)
+     - +14.1 (+14.1)
+     - +10.0 (+10.0)
+   * - shift
+     - +5,195.4 (+5,194.2)
+     - +5,397.7 (+5,398.2)
+     - +5,508.3 (+5,508.7)
+     - +16.8 (+14.1)
+     - +14.1 (+14.1)
+     - +10.0 (+10.0)
+   * - capture
+     - +5,195.4 (+5,194.2)
+     - +5,397.7 (+5,398.2)
+     - +5,508.3 (+5,508.7)
+     - +16.8 (+14.1)
+     - +14.1 (+14.1)
+     - +10.0 (+10.0)
+
+The worst paths are the base's. Setup at SS runs from
+``lane[3].lo/table_ram.rdata[31]_reg`` to
+``lane[3].lo/cos_high_product[21]_reg``, hold at FF from
+``delay_line/bank[1].memory.rdata[56]_reg`` to the scan input of
+``delay_line/write_data[18]_reg``, and hold at SS in the test modes from
+``scan_in[9]`` into chain 9.
+
+The two new flops join existing leaves. The mean arrival of ``clk_sample``
+moves by about 0.1 ps and that of ``clk_fabric`` not at all.
+The port registers of ``clk_sample`` lie within 8.5 ps of the mean arrival in
+func mode at SS (base 8.6 ps) against the limit of 44 ps, and those of
+``clk_fabric`` within 5.0 ps, as in the base (sign-off check clocks). The
+clock report finds no tree pin over 85 ps in any mode or corner, and the
+worst is 77.6 ps at SS (``clkbuf_macro_6/A``), as in the base.
+
+.. list-table:: Insertion delay of ``clk_sample`` in func mode (ps), ECO revision, from the clock report and the views' models
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival
+     - Earliest register
+     - Latest register
+     - Model min (rise)
+     - Model max (rise)
+   * - SS
+     - 313.9
+     - 294.0
+     - 340.1
+     - 272.7
+     - 344.7
+   * - TT
+     - 234.7
+     - 219.3
+     - 257.7
+     - 205.0
+     - 261.8
+   * - FF
+     - 190.0
+     - 176.9
+     - 211.1
+     - 166.8
+     - 214.4
+
+The first three columns come from ``make clock_report`` on the ECO database
+(``build/dcr_eco/reports/clock_func_*.txt``). The ``clk_fabric`` rows equal
+the base's.
+
+The written SDC of the ECO revision names other ``clk_sample`` reference
+registers than the base's, the registers nearest its own mean arrival. The
+``clk_fabric`` references are the base's.
+
+.. list-table:: Reference registers of ``clk_sample`` in the ECO revision's written SDC
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Mode
+     - Reference pin
+     - Offset from the mean, SS / TT / FF (ps)
+   * - func, capture
+     - ``request_channel/response_rdata[11]_reg/CLK``
+     - 0.0 / 0.0 / 0.0
+   * - shift
+     - ``delay_line/bank[2].memory.rdata[28]_reg/CLK``
+     - -0.1 / -0.1 / +0.1
+
+In shift mode the mean arrival of ``clk_sample`` at SS is 319.4 ps.
+
+The windows at the pins were taken from the ECO revision's models in the same
+way as the base's (the largest setup and hold constraint over the bits of each
+group and both edges, and the range of clock-to-output delays at 11.52 fF).
+They equal the base's table, Timing at the pins, at every corner. No arc of
+those groups differs by more than 0.001 ps. Outside them, the setup arcs of
+``rst_sample_n`` differ by up to 0.2 ps and the clock-to-output arcs of
+``scan_out[15]`` by up to 1.6 ps, both at SS.
+
+IR drop and power
+~~~~~~~~~~~~~~~~~
+
+.. list-table:: Power and static IR drop at SS on the workload, ECO revision
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - ECO revision
+     - Base
+   * - Drop on ``VDD``
+     - 3% of 0.63 V
+     - 1.41% (8.9 mV), at delay bank 4
+     - 1.41% (8.9 mV), at delay bank 4
+   * - Drop on ``VSS``
+     - 3% of 0.63 V
+     - 1.42% (9.0 mV), at the same hold buffer as in the base
+     - 1.42% (9.0 mV), at a hold buffer of the delay line next to delay
+       bank 1
+   * - Power
+     -
+     - 99.9 mW, of which 51.0 mW in the SRAMs
+     - 99.8 mW, of which 51.0 mW in the SRAMs
+
+The ECO revision takes 0.01 mW more than the base (99.854 mW against
+99.846 mW). Like the base's, these figures rest on the SRAMs' Liberty power
+alone and are estimates (see SRAM models).
+
+Views
+~~~~~
+
+On a copy of the ECO revision's views in ``build/views_eco``, held against
+the patched RTL in ``build/eco/rtl/`` (``make eco_rtl``, then ``make
+check_revision_views VIEWS_DIR=build/views_eco`` with ``VIEWS_RTL`` as ``make
+check_views`` sets it), the check passes:
+
+.. code-block:: text
+
+   rtl: 207 port bits, clocks clk_sample, clk_fabric
+   abstract        207 pins, 0 missing, 0 extra, 0 of another direction
+   abstract supply pins: VSS GROUND on M9, VDD POWER on M9
+   abstract obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 RVTN RVTP SLVTN SLVTP
+   model SS        207 pins, 0 missing, 0 extra, 0 of another direction
+   model TT        207 pins, 0 missing, 0 extra, 0 of another direction
+   model FF        207 pins, 0 missing, 0 extra, 0 of another direction
+   netlist         207 pins, 0 missing, 0 extra, 0 of another direction
+   func           clocks clk_sample on clk_sample, clk_fabric on clk_fabric; 202 ports with delays, 2 held constant, 1 bounded as asynchronous
+   shift          clocks clk_sample on clk_sample, clk_fabric on clk_fabric; 205 ports with delays, 0 held constant, 0 bounded as asynchronous
+   capture        clocks clk_sample on clk_sample, clk_fabric on clk_fabric; 205 ports with delays, 0 held constant, 0 bounded as asynchronous
+   check_views: the views in build/views_eco match the rtl's 207 port bits and carry every clock and port budget
+
+The ECO adds no port, and this check cannot tell the two revisions' views
+apart. They differ in the netlist, the parasitics, the SDC's reference
+registers and the models' arcs given above.
