@@ -55,13 +55,14 @@ the design.
 The models are written from ``constraints/views.sdc``, which reads the
 functional constraints with ``set_driving_cell`` turned off.
 ``write_timing_model`` would otherwise count the port driver into every arc
-(12.4 ps more on the ``clk_sample`` insertion at SS, measured on the views of an earlier run at commit 753d478). The models carry no
-on-chip-variation derate, because ``write_timing_model`` sets the derates
-aside, so the chip applies its own. The models are written in the functional
-mode. The test inputs ``scan_in``, ``scan_en`` and ``test_mode`` have no arcs
-in them, ``scan_out`` keeps clock-to-output arcs although func cuts it, and
-the test modes are timed with the shift and capture SDC. The models list
-``VDD`` and ``VSS`` as plain input pins with no arcs.
+(12.4 ps more on the ``clk_sample`` insertion at SS, measured on the views of
+an earlier run at commit 753d478). The models carry no on-chip-variation
+derate, because ``write_timing_model`` sets the derates aside, so the chip
+applies its own. The models are written in the functional mode. The test
+inputs ``scan_in``, ``scan_en`` and ``test_mode`` have no arcs in them,
+``scan_out`` keeps clock-to-output arcs although func cuts it, and the test
+modes are timed with the shift and capture SDC. The models list ``VDD`` and
+``VSS`` as plain input pins with no arcs.
 
 By default ``revision_views`` takes the base revision's files. For the ECO
 revision ``make views`` names its files in the ``VIEWS_*`` variables, as in::

@@ -113,22 +113,28 @@ which the ``[frozen]`` table excepts with its reason.
      - Chain
    * - ``chirp/second_trigger_reg``
      - 78.69, 106.82 um
-     - ``clknet_leaf_7_chirp/gclk``, the chirp's gated leaf (21 sinks)
+     - ``clknet_leaf_7_chirp/gclk``, the chirp's gated leaf (21 sinks in
+       the base)
      - chain 5, position 154 of 389, between ``registers/start_freq[34]_reg``
        and ``registers/start_phase[39]_reg``
    * - ``registers/triangle_reg``
      - 80.31, 112.39 um
      - ``clknet_leaf_17_clk_sample_entry_net_regs``, the registers' leaf
-       (20 sinks)
+       (20 sinks in the base)
      - chain 3, position 222 of 389, between
        ``registers/start_phase[32]_reg`` and ``registers/start_freq[43]_reg``
 
 Chain lengths went from 388 to 389 on chains 3 and 5. The 15 ``clk_sample``
 chains now hold 388 or 389 flops, and chain 15 (``clk_fabric``) keeps 96.
 
-The new cells lie in the low-density region beside the chirp generator
-(37.1 to 90.0 um in x, 85.6 to 133.6 um in y), between 39.0 and 91.1 um in x
-and 87.6 and 131.9 um in y. ``make eco_picture`` draws them in red over the
+The ECO stage places the new cells in a region beside the chirp generator
+that it takes from the base's final layout (the box of the middle 80% of the
+chirp's cells, grown by 2 um): 37.1 to 90.0 um in x and 85.6 to 133.6 um in
+y. They lie between 44.0 and 86.1 um in x and 92.6 and 126.9 um in y. The
+specification's low-density region, taken from the trial placement, is
+smaller (48.1 to 83.1 um by 93.1 to 131.4 um): 199 of the 211 cells lie
+wholly inside it and the other 12 within 4.1 um of its edges.
+``make eco_picture`` draws them in red over the
 base cells (``dcr_eco_added.png``, from the clean run):
 
 .. image:: dcr_eco_added.png
@@ -142,7 +148,8 @@ Routing and repair
 ------------------
 
 The patch rerouted 292 nets incrementally (new nets, and base nets whose
-pins changed) with 0 router markers. The first extraction showed the two
+pins changed) with 0 router markers. Sign-off's frozen check counts 333 nets
+whose routing differs from the base's; the two counts were not reconciled. The first extraction showed the two
 select nets of the new load multiplexers (84 and 13 loads) over the slew limit
 (85 slew and 1 capacitance violations) and setup at SS down to -332.0 ps.
 The first repair round, on new cells only with every base cell and net held,
