@@ -18,25 +18,42 @@ The ECO revision's new cells lie in the chirp generator's low-density region
 
 ## Release 1.0
 
-Release 1.0 is commit RELEASE_COMMIT. It delivers two revisions of `dcr`,
-both signed off:
+Release 1.0 is commit d1397d5, the commit that the release runs judged. The
+commits after it change only documents and records. It delivers two
+revisions of `dcr`, both signed off:
 
 - The base revision (up-chirp only), built by the flow from the frozen RTL.
 - The ECO revision, which adds `CTRL.TRIANGLE` (Trumpeter-DCR specification,
   section ECO provision). It is built from the base's routed database by
   `make eco_triangle` and adds 211 instances. Pins, pin order, outline,
   macros, the clock tree and the placement of every base cell are unchanged.
+  The new flops lengthen scan chains 3 and 5 to 389 flops, so those chains
+  invert at `scan_out` in this revision (integration notes, section ECO
+  revision).
 
-CLEAN_RUN_SENTENCE `signoff run --release` passed on both configurations
-(RELEASE_RUN). RTL freeze is declared at commit 89db4f8 (Trumpeter-DCR
-specification, section RTL freeze). Since then only the bench's assertion
+One `make signoff THREADS=8 RECORD=1` in a clean clone with an empty
+`build/` built both revisions to GDS without a stop and gave SIGNOFF PASS
+for `dcr` (28 checks passed, the rest not applicable) and `dcr_eco` (29
+passed), and every own script passed on both. It took 11,514 s on 8 threads.
+The clone started at commit 9cf536c and was brought to fb18d65 while the
+base was being built and signed off, so the ECO stage ran at fb18d65. No base stage input
+differs between the two commits, and the base's final DEF and netlist are
+byte-identical to those of the closure run at dade5bc. On that run's
+databases at commit d1397d5, `signoff run --release` gave SIGNOFF PASS for
+`dcr` (29 passed) and `dcr_eco` (30 passed), the `record` check comparing
+each run's figures with `runs/signoff.csv` (record Release 1.0). `make
+views` then wrote both revisions' hand-off views in that clone, and `make
+check_views` passed on both.
+
+RTL freeze is declared at commit 89db4f8 (Trumpeter-DCR specification,
+section RTL freeze). Since then only the bench's assertion
 control has changed in the frozen files, and the ECO's changes stand as
 patches in `eco/`.
 
 Figures come from the clean run unless the row names another. Timing
 figures that include SRAM paths, and the power and IR figures, rest on the
 macros' typical-only views and are estimates. The runs' records are
-*Closure run* (base) and *Triangle ECO revision* in `runs/`.
+*Closure run* (base), *Triangle ECO revision* and *Release 1.0* in `runs/`.
 
 | Target | Specification | Base | ECO revision | Check |
 | --- | --- | --- | --- | --- |
@@ -50,8 +67,8 @@ macros' typical-only views and are estimates. The runs' records are
 | Cells | planned size about 76,000, size bar 1.5 x 96,000 | 76,144 synthesized, 85,104 placed | 76,387 synthesized (patched RTL) | sign-off `size`, `placement` |
 | Outline | die 31,820 to 31,835 um2 | 224.964 x 141.48 um (31,828 um2, core 1.599:1) | unchanged | sign-off `goals`, `frozen` |
 | ECO instances added or moved | 400 at most | | 211 added, 0 moved | sign-off `goals`, `frozen` |
-| Setup slack, every mode, SS/TT/FF, extracted | met | +10.8 ps at SS (func) | ECO_SETUP | sign-off `slack` |
-| Hold slack, every mode and corner | met | +10.0 ps at FF | ECO_HOLD | sign-off `slack` |
+| Setup slack, every mode, SS/TT/FF, extracted | met | +10.8 ps at SS (func) | +10.8 ps at SS (func) | sign-off `slack` |
+| Hold slack, every mode and corner | met | +10.0 ps at FF | +10.0 ps at FF | sign-off `slack` |
 | Port registers against the mean clock arrival | 44 ps | 8.6 ps | 8.5 ps | sign-off `clocks` |
 | Clock-path slew at every tree pin, every mode and corner | 85 ps | 77.6 ps at SS | 77.6 ps at SS | own `clock_report` |
 | Clock insertion, `clk_sample`, func | | 314 ps SS, 235 TT, 190 FF | same | own `clock_report` |
@@ -65,7 +82,14 @@ macros' typical-only views and are estimates. The runs' records are
 
 Open items, each with its reason:
 
-- ECO_HOLD_ITEM
+- The ECO stage takes the new cells' region from the base's final layout
+  (the middle 80% of the chirp generator's cells, grown by 2 um). The
+  specification's low-density box was taken from the trial placement and is
+  smaller: 199 of the 211 new cells lie inside it and 12 within 4.1 um of its
+  edges. Sign-off judges no region, and the ECO's timing passes.
+- Sign-off's frozen check counts 333 nets whose routing differs from the
+  base's, against the ECO stage's 292 + 17 rerouted nets. The counts have not
+  been reconciled.
 - One control mutant survives on both revisions: the load condition of the
   coefficient lane register in `dcr_table_access` can be inverted with no
   visible effect, because the request fields it copies are held stable for
