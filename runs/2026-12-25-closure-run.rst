@@ -320,6 +320,21 @@ Each draw streams windows of its own (their GDS files differ from draw to
 draw). Draws can repeat a window, so the five draws together check at most
 345 of the die's windows, and likely fewer.
 
+Physical verification and layout
+--------------------------------
+
+Sign-off's ``drc`` check passed: the deck ran 258 rules on 69 sampled
+windows, and the GDS holds every wire, via, pin and cell of the database.
+Its ``lvs`` check passed by tracing the GDS's metal and vias to the cells'
+pins, since the kit has no LVS deck: 0 of 85,922 nets open, 0 shorts, every
+one of the 209 ports labelled on its pin, every n-well tapped. The router
+left 0 markers. The clean run of the release, at commit 9cf536c, gave the
+same final DEF and netlist byte for byte.
+
+.. image:: dcr_final.png
+
+The final layout, cells coloured by unit, supply straps and fill left out.
+
 Hand-off views
 --------------
 
