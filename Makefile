@@ -208,11 +208,13 @@ eco_trial: eco_rtl
 	python3 eco/trial_count.py
 
 # room for the ECO's new cells in the chirp region of the final layout, against the trial's count
+# (ECO_INSTANCES=build/dcr_eco/reports/eco_instances.txt with the ECO's database counts its added cells outside)
 ECO_CELLS ?= 220
 REGION_DB ?= $(BUILD)/final.odb
+ECO_INSTANCES ?=
 eco_region:
 	@test -f $(REGION_DB) || { echo "no database $(REGION_DB)"; exit 1; }
-	ECO_CELLS=$(ECO_CELLS) REGION_DB=$(REGION_DB) $(OPENROAD) flow/eco_region.tcl
+	ECO_CELLS=$(ECO_CELLS) REGION_DB=$(REGION_DB) ECO_INSTANCES=$(ECO_INSTANCES) $(OPENROAD) flow/eco_region.tcl
 
 # the ECO revision's bench: the base bench copied and its triangle runs patched in, never in place
 # a hunk that needs fuzz or an offset fails, since the patch must match the base bench exactly
@@ -238,8 +240,8 @@ $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/final.v: $(BUILD)/final.gds ;
 
 ECO_FLOW := flow/corners.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl $(SDC_FILES)
 INPUTS_eco_1_synth := flow/eco_synth.tcl flow/synth.tcl flow/liberty.tcl flow/clock_gate_map.v $(ECO_RTL_FILES)
-INPUTS_eco_2_patch := flow/eco_triangle.tcl flow/eco_cones.py $(ECO_FLOW) $(BUILD)/1_synth.v $(BUILD)/final.odb \
-  $(BUILD)/final.spef $(ECO_BUILD)/1_synth.v
+INPUTS_eco_2_patch := flow/eco_triangle.tcl flow/eco_cones.py flow/chirp_region.tcl $(ECO_FLOW) $(BUILD)/1_synth.v \
+  $(BUILD)/3_floorplan.odb $(BUILD)/final.odb $(BUILD)/final.spef $(ECO_BUILD)/1_synth.v
 INPUTS_eco_3_repair := flow/eco_triangle_repair.tcl flow/extract.tcl $(ECO_FLOW) $(ECO_BUILD)/2_patch.odb
 INPUTS_eco_4_repair := flow/eco_triangle_repair.tcl flow/extract.tcl $(ECO_FLOW) $(ECO_BUILD)/3_repair.odb
 INPUTS_eco_5_final := flow/eco_triangle_final.tcl flow/extract.tcl flow/stream.py flow/shrink_image.py $(ECO_FLOW) \

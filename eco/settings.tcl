@@ -13,6 +13,8 @@ set eco_combiners {AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L XOR2x2_ASAP7_75t_L XNOR2
 set eco_combiner_pins {A B Y}
 set eco_inserted_outputs {scan_out*}
 set eco_resynthesis_ps 450
+# new cells aim this far (x, y um) inside the chirp region, so that legalization keeps them in it
+set eco_region_inset {1.6 0.54}
 
 # repair
 set eco_hold_buffer BUFx2_ASAP7_75t_L

@@ -872,16 +872,14 @@ def resynthesize(patch, database, settings, work):
     return before, len(patch.new_cells)
 
 
-def chirp_region(database, unit, margin):
-    xs = sorted(place[0] for name, place in database.places.items() if name.startswith(unit + "/"))
-    ys = sorted(place[1] for name, place in database.places.items() if name.startswith(unit + "/"))
-    if not xs:
-        sys.exit("eco_cones.py: no cell of %s" % unit)
-    low = len(xs) // 10
-    high = len(xs) * 9 // 10
-    core = database.core
-    return (max(xs[low] - margin, core[0]), max(ys[low] - margin, core[1]),
-            min(xs[high] + margin, core[2]), min(ys[high] + margin, core[3]))
+# targets lie inside the region by the inset, since a cell is placed by its lower-left corner and the legalizer
+# may shift it by a few sites
+def target_region(region, inset_x, inset_y, core):
+    target = (max(region[0] + inset_x, core[0]), max(region[1] + inset_y, core[1]),
+              min(region[2] - inset_x, core[2]), min(region[3] - inset_y, core[3]))
+    if target[0] >= target[2] or target[1] >= target[3]:
+        sys.exit("eco_cones.py: the region %s leaves no room inside the inset" % (region,))
+    return target
 
 
 def clamp(place, region):
@@ -967,8 +965,8 @@ def main():
     parser.add_argument("--synthesis-liberty", nargs="+", required=True)
     parser.add_argument("--scan-flops", nargs="+", required=True)
     parser.add_argument("--inserted-outputs", nargs="*", default=[])
-    parser.add_argument("--region-unit", required=True)
-    parser.add_argument("--region-margin", type=float, required=True)
+    parser.add_argument("--region", nargs=4, type=int, required=True)
+    parser.add_argument("--region-inset", nargs=2, type=float, required=True)
     parser.add_argument("--inverter", nargs=3, required=True)
     parser.add_argument("--combiners", nargs="+", required=True)
     parser.add_argument("--combiner-pins", nargs=3, required=True)
@@ -1081,7 +1079,8 @@ def main():
 
     # placement beside the chirp generator, clock leaves and scan chains
     dbu = database.dbu
-    region = chirp_region(database, settings.region_unit, round(settings.region_margin * dbu))
+    region = target_region(settings.region, round(settings.region_inset[0] * dbu), round(settings.region_inset[1] * dbu),
+                           database.core)
     movable = sorted(patch.new_cells)
     places = place_cells(database, movable, {}, region)
     leaves = {}
@@ -1192,8 +1191,8 @@ def main():
                                                                                 mapped))
     report.append("base pins rewired %d" % len(rewired))
     report.append("cells removed %d, nets removed %d" % (len(removed_cells), len(removed_nets)))
-    report.append("region beside %s: %.3f %.3f %.3f %.3f um" % ((settings.region_unit,) +
-                                                                tuple(value / dbu for value in region)))
+    report.append("chirp region %.3f %.3f %.3f %.3f um, targets within %.3f %.3f %.3f %.3f um" %
+                  (tuple(value / dbu for value in settings.region) + tuple(value / dbu for value in region)))
     report.append("")
     for name in new_flops:
         distance_to_leaf, net, centre, fanout = leaves[name]

@@ -1,19 +1,8 @@
 source flow/common.tcl
 set needed $::env(ECO_CELLS)
 
-# the chirp region's box, as the floorplan sets it for global placement
-set floorplan [odb::dbDatabase_create]
-odb::read_db $floorplan $build_dir/3_floorplan.odb
-set region ""
-foreach blockage [[[$floorplan getChip] getBlock] getBlockages] {
-  if {[$blockage getMaxDensity] > 0} {
-    set region [$blockage getBBox]
-  }
-}
-if {$region eq ""} {
-  error "no partial blockage in $build_dir/3_floorplan.odb"
-}
-lassign [list [$region xMin] [$region yMin] [$region xMax] [$region yMax]] x0 y0 x1 y1
+source flow/chirp_region.tcl
+lassign [chirp_region $build_dir/3_floorplan.odb] x0 y0 x1 y1
 
 # cells inside it in the final layout: fill and taps count as free room for new cells
 set database [expr {[info exists ::env(REGION_DB)] ? $::env(REGION_DB) : "$build_dir/final.odb"}]
@@ -57,4 +46,24 @@ puts [format "cells %.1f um2 (%.1f%%), fill %.1f um2 (%.1f%%)" $used [expr {100 
 puts [format "chirp registers inside the region %d, mean chirp cell %.3f um2" $chirp_state $mean_cell]
 puts [format "room for %d new cells of that size at 70%% of the free area, against %d for the ECO" \
   [expr {int(0.7 * $fill / $mean_cell)}] $needed]
-exit [expr {0.7 * $fill / $mean_cell < $needed}]
+
+# the ECO's added cells, when its instance list is given
+set outside {}
+if {[info exists ::env(ECO_INSTANCES)] && $::env(ECO_INSTANCES) ne ""} {
+  set added {}
+  set section ""
+  foreach line [split [read_file $::env(ECO_INSTANCES)] \n] {
+    if {[regexp {^(\w+):$} $line -> section]} {
+      continue
+    }
+    if {$section eq "added" && [llength $line] == 2} {
+      lappend added [lindex $line 0]
+    }
+  }
+  if {[llength $added] == 0} {
+    error "no added cell in $::env(ECO_INSTANCES)"
+  }
+  set outside [outside_region $block $added [list $x0 $y0 $x1 $y1]]
+  puts [format "ECO cells outside the region %d of %d %s" [llength $outside] [llength $added] $outside]
+}
+exit [expr {0.7 * $fill / $mean_cell < $needed || [llength $outside] > 0}]

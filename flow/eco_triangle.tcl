@@ -49,7 +49,9 @@ foreach net [$block getNets] {
 }
 close $channel
 
-# cones of the changed registers from the new synthesis, proved against it, placed beside the chirp generator
+# cones of the changed registers from the new synthesis, proved against it, placed in the chirp region
+source flow/chirp_region.tcl
+set region [chirp_region $base_dir/3_floorplan.odb]
 set cell_libraries [lrange [liberty_files $slow_corner $vt_flavors] 0 end-[llength $macro_libs]]
 set synthesis_libraries [liberty_files $slow_corner $synth_vt]
 exec python3 flow/eco_cones.py --base-synthesis $base_synthesis --eco-synthesis $eco_synthesis \
@@ -58,7 +60,7 @@ exec python3 flow/eco_cones.py --base-synthesis $base_synthesis --eco-synthesis 
   --abc-script $::env(FLOW_HOME)/scripts/abc_speed.script --abc-driver $abc_driver --abc-load $abc_load_ff \
   --tie-high {*}$tie_high --tie-low {*}$tie_low --buffer {*}$synth_buffer --resynthesis-ps $eco_resynthesis_ps \
   --scan-flops {*}$scan_flops \
-  --inserted-outputs {*}$eco_inserted_outputs --region-unit $chirp_unit --region-margin $chirp_margin \
+  --inserted-outputs {*}$eco_inserted_outputs --region {*}$region --region-inset {*}$eco_region_inset \
   --inverter {*}$eco_inverter --combiners {*}$eco_combiners --combiner-pins {*}$eco_combiner_pins \
   --work $build_dir/cones --patch $build_dir/eco_patch.tcl --report $report_dir/eco_cones.txt >@stdout 2>@1
 source $build_dir/eco_patch.tcl
@@ -117,9 +119,17 @@ foreach name $eco_removed_nets {
   odb::dbNet_destroy [$block findNet $name]
 }
 
-# new cells only are legalized
+# new cells only are legalized, and stay in the chirp region
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/eco_patch_check.txt
+set new_cells {}
+foreach {name master x y} $eco_cells {
+  lappend new_cells $name
+}
+set outside [outside_region $block $new_cells $region]
+if {[llength $outside] > 0} {
+  error "[llength $outside] new cells outside the chirp region after legalization: $outside"
+}
 global_connect
 
 set after [net_signatures]
@@ -145,7 +155,8 @@ global_connect
 check_antennas -report_file $report_dir/eco_patch_antennas.txt
 
 set markers [regexp -all {violation type} [read_file $report_dir/eco_patch_drc.rpt]]
-write_file $report_dir/eco_patch.txt [format "cells added %d, removed %d\nnets rerouted %d\ndrc markers %d\n" \
-  [expr {[llength $eco_cells] / 4}] [llength $eco_removed_cells] [llength $changed] $markers]
+write_file $report_dir/eco_patch.txt [format \
+  "cells added %d, removed %d\ncells outside the chirp region %d\nnets rerouted %d\ndrc markers %d\n" \
+  [expr {[llength $eco_cells] / 4}] [llength $eco_removed_cells] [llength $outside] [llength $changed] $markers]
 puts [read_file $report_dir/eco_patch.txt]
 write_db $build_dir/2_patch.odb
