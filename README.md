@@ -111,7 +111,10 @@ The project needs these tools on `PATH`: `signoff` (the sign-off command,
 which judges every check), Yosys with `read_slang`, OpenROAD, Verilator,
 Icarus Verilog, SymbiYosys with Z3 and ABC, KLayout, git, Python 3 with pytest, and
 the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
-Only `signoff`'s verdict counts as sign-off.
+Only `signoff`'s verdict counts as sign-off. `.ci/run` installs those that
+Debian packages provide when they are missing (make, git, patch, time, Z3 and
+prlimit from util-linux) and pytest from PyPI, and stops with the tool's name
+for any other that is missing.
 
 ## Use
 
