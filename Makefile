@@ -302,6 +302,15 @@ eco_picture:
 	@test -f $(ECO_BUILD)/final.odb || { echo "no database $(ECO_BUILD)/final.odb"; exit 1; }
 	$(OPENROAD) flow/eco_picture.tcl
 
+# the nets whose wiring the ECO changed against the base's, by the stage that listed them (after eco_picture, which
+# writes the added cells' boxes)
+.PHONY: eco_rerouted
+eco_rerouted:
+	python3 flow/eco_rerouted.py --start $(BUILD)/final.def --final $(ECO_BUILD)/final.def \
+	  --listed patch=$(ECO_BUILD)/reports/eco_patch_nets.txt \
+	  $(foreach round,$(wildcard $(ECO_BUILD)/reports/eco_repair_*_nets.txt),$(patsubst eco_%_nets.txt,%,$(notdir $(round)))=$(round)) \
+	  --added-boxes $(ECO_BUILD)/reports/eco_added_boxes.txt --out $(ECO_BUILD)/reports/eco_rerouted.txt
+
 # the project's own sign-off scripts, on the final netlist and database unless others are named
 .PHONY: scan_flush reset_xcheck vt_share netlist
 SIGNOFF_NETLIST ?= $(BUILD)/final.v

@@ -140,8 +140,9 @@ the flow through global placement, the floorplan and scan check, and
 | `make own_signoff` | every own script on both revisions, each miss held against `signoff/pending` |
 | `make eco_triangle` | the triangle ECO on the base's routed database, into `build/dcr_eco/` |
 | `make eco_picture` | the ECO's added cells drawn over the base cells |
+| `make eco_rerouted` | the nets whose wiring differs between the revisions' DEFs, against the ECO stage's lists (after `eco_picture`) |
 | `make eco_trial` | instance count of the triangle ECO's trial synthesis (an estimate ahead of the ECO stage) |
-| `make eco_region` | free area in the chirp's low-density region of the final layout against the ECO's count |
+| `make eco_region` | free area in the chirp region of the final layout against the ECO's count; with `REGION_DB` and `ECO_INSTANCES` of the ECO, its added cells outside the region |
 | `make eco_rtl`, `eco_tb` | the triangle ECO's RTL and bench, patched copies in `build/eco/` |
 | `make eco_formal` | proof that the patched RTL with `TRIANGLE` at 0 equals the frozen RTL |
 | `make ci_eco` | the ECO configuration's lock, design and bench checks on the patched copies |
