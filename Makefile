@@ -14,7 +14,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 # the README's test command
-.PHONY: ci ci_model ci_function ci_eco ci_flow formal formal_induction eco_trial eco_rtl eco_formal eco_region eco_tb
+.PHONY: ci ci_model ci_function ci_eco ci_flow formal formal_induction lo_low_bit eco_trial eco_rtl eco_formal eco_region eco_tb
 .PHONY: all synth scan floorplan pdn global_place detail_place place check_floorplan core_size times clean FORCE
 .PHONY: cts global_route detail_route route eco final gds clock_report
 
@@ -178,6 +178,27 @@ formal:
 	  git show $(FIRST_RECURSION):rtl/$$unit.sv | sed "s/^module $$unit\b/module $${unit}_first/" > build/formal/first/$${unit}_first.sv; \
 	done
 	cd formal && sby -f -j 2 --prefix ../build/formal/chirp_equiv chirp_equiv.sby pdr
+	$(MAKE) lo_low_bit
+
+# inverting bit 7 of the LO correction's low product cannot change the correction, since the shifted high product
+# has zeros there and no carry leaves the bit; bit 8 can, and its proof must fail
+LO_SUM := assign cos_product = (cos_high_product <<< 8) + cos_low_product;
+lo_low_bit:
+	mkdir -p build/formal/lo_low_bit
+	for bit in 7 8; do \
+	  sed -e "s/^module dcr_lo\b/module dcr_lo_flipped/" \
+	    -e "s/^  $(LO_SUM)$$/  assign cos_product = (cos_high_product <<< 8) + (cos_low_product ^ 24'sd$$((1 << bit)));/" \
+	    rtl/dcr_lo.sv > build/formal/lo_low_bit/dcr_lo_flipped.sv; \
+	  test $$(diff rtl/dcr_lo.sv build/formal/lo_low_bit/dcr_lo_flipped.sv | grep -c '^>') -eq 2 \
+	    || { echo "lo_low_bit: the correction's sum was not found in rtl/dcr_lo.sv"; exit 1; }; \
+	  (cd formal && yosys -q -l ../build/formal/lo_low_bit/bit$$bit.log -s lo_low_bit.ys) > /dev/null 2>&1; \
+	  echo $$? > build/formal/lo_low_bit/bit$$bit.status; \
+	done
+	grep -q "Equivalence successfully proven" build/formal/lo_low_bit/bit7.log \
+	  || { echo "lo_low_bit: bit 7 not proved equivalent"; exit 1; }
+	grep -q "unproven \$$equiv cells" build/formal/lo_low_bit/bit8.log && test "$$(cat build/formal/lo_low_bit/bit8.status)" -ne 0 \
+	  || { echo "lo_low_bit: the bit 8 control did not fail"; exit 1; }
+	@echo "lo_low_bit: bit 7 proved without effect on the correction, bit 8 control fails"
 
 # the same equivalence by k-induction with z3, about 30 minutes, outside CI
 formal_induction: formal
