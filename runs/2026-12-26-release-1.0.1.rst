@@ -115,32 +115,15 @@ product lies within 128 of a rounding step. Bit 8 of the operand is
 different, because bit 8 of the shifted high product is added to it and a
 carry can then reach bit 22.
 
-Two checks confirm this. The first is a Yosys equivalence of ``dcr_lo``
-against a copy whose line 129 adds ``(cos_low_product ^ 24'sd128)``. The
-table macro and the idle gate are deleted and their outputs, ``ram_rdata``
-and ``gclk``, become free inputs, so any table word can be read. Registers
-are matched by name, and the four combinational sums are kept out of the
-match:
-
-.. code-block:: text
-
-   read_slang --keep-hierarchy --ignore-assertions dcr_pkg.sv stubs.sv dcr_lo.sv dcr_lo_b7.sv --top dcr_lo --top dcr_lo_b7
-   proc
-   memory
-   delete t:dcr_sram_256x32 t:dcr_clock_gate
-   expose -input w:ram_rdata w:gclk
-   opt_clean
-   equiv_make -blacklist combinational.txt dcr_lo dcr_lo_b7 equiv
-   hierarchy -top equiv
-   equiv_simple -undef
-   equiv_induct -undef
-   equiv_status -assert
-
-Here ``stubs.sv`` holds empty modules with the macro wrapper's and the clock
-gate's ports, and ``combinational.txt`` names ``cos_product``,
-``sin_product``, ``cos_correction`` and ``sin_correction``. The same script
-with bit 8 (``24'sd256``) fails, which shows that the proof can see a change
-of ``sin_correction``:
+Two checks confirm this. The first is ``make lo_low_bit``, which ``make
+formal`` and therefore CI run. It proves ``dcr_lo`` equal to a copy whose
+sum adds ``(cos_low_product ^ 24'sd128)``, by Yosys's ``equiv_make``,
+``equiv_simple`` and ``equiv_induct``. The table macro and the idle gate are
+deleted and their outputs, ``ram_rdata`` and ``gclk``, become free inputs,
+so any table word can be read. Registers and outputs are matched by name,
+and the four combinational sums are kept out of the match. The same proof
+with bit 8 (``24'sd256``) must fail, which shows that it can see a change of
+``sin_correction``:
 
 .. code-block:: text
 
@@ -150,9 +133,10 @@ of ``sin_correction``:
            Unproven $equiv ...: \corrected_sin_gold [16] \corrected_sin_gate [16]
            ERROR: Found 17 unproven $equiv cells in 'equiv_status -assert'.
 
-The second is a sweep of the specification's correction step (LO lookup)
-over every fine offset dn from -128 to 128 and every 16-bit table cosine,
-with the product split at bit 8 as the RTL splits it:
+The second, a script that was run once and is not kept, sweeps the
+specification's correction step (LO lookup) over every fine offset dn from
+-128 to 128 and every 16-bit table cosine, with the product split at bit 8
+as the RTL splits it:
 
 .. code-block:: text
 
