@@ -435,12 +435,19 @@ register port sits near the north edge west of the bank row, where the AHB-Lite
 pins are, and the test pins are on the south edge. Each macro input pin keeps
 room for about five hold buffers. Macros are flush with the core edge.
 
-The box that holds the middle 80% of the chirp's cells in that trial, grown by
-2 um, keeps a placement density of 36% (0.6 of the 60% target) in global
-placement, which leaves room for the ECO's new cells beside the chirp's state
-registers. In the closure run's layout the box spans 48.1 to 83.1 um by 93.1
-to 131.4 um and 74% of it (993 um2) is fill, room for about 5,000 cells of
-the chirp's mean size against the ECO's 211.
+The chirp region is the box that holds the middle 80% of the chirp's cells
+in that trial, grown by 2 um. It keeps a placement density of 36% (0.6 of the
+60% target) in global placement, which leaves room for the ECO's new cells
+beside the chirp's state registers. The ECO stage reads the same box from the
+floorplan database and places every new cell inside it, and ``make
+eco_region`` measures the room in it. The trial placement is the only one
+that exists when the room has to be reserved, so the ECO uses the room where
+the floorplan left it rather than a box drawn around the chirp's final
+cells. New cells are aimed 1.6 um (x) and 0.54 um (y) inside the box's edges
+so that legalization keeps them in it, and a legalized cell outside it stops
+the ECO stage. In the closure run's layout the box spans 48.1 to 83.1 um by
+93.1 to 131.4 um and 74% of it (993 um2) is fill, room for about 5,000 cells
+of the chirp's mean size against the ECO's 211.
 
 Clock and power
 ---------------
