@@ -274,6 +274,95 @@ synthesized and final netlists, SLVT is 3.6% of the logic cells, and the
 clock report finds no tree pin over 85 ps in any mode or corner (worst
 ``clkbuf_macro_6/A``, 77.6 ps at SS, as in the base).
 
+Unknown outputs in the rtl check's random cycles
+------------------------------------------------
+
+The ``rtl`` check of the ECO revision passes, with all 68 outputs proved
+equal to the patched RTL, but it adds a note that the base's run does not
+have:
+
+.. code-block:: text
+
+   note: always X in the RTL's random cycles, so not compared there: out_i[0], out_i[1], out_i[2], out_i[3], out_i[4] and 27 more
+
+The unknown value is held by the toggle ``second_trigger``. Its next value
+is its own complement on a trigger, so an X in the toggle stays X on every
+trigger. While ``TRIANGLE`` is set, every trigger then has an unknown
+``reverse``, and the frequency register takes ``reverse ? next_freq :
+start_freq``, which is X because the two values differ. The next frequency
+is computed from that register, so the chirp generator, the LO lookup, the
+mixers and the filter stay unknown up to the output port. The toggle is
+cleared only by the sample reset, by ``CTRL.RUN`` falling or by ``TRIANGLE``
+falling. In the frozen RTL the same X in the chirp state lasts only until the
+next trigger, since every trigger loads the known start values.
+
+The X reaches the toggle through the chirp generator's idle gate. In the RTL
+the gate is a latch and an AND (``dcr_clock_gate``), and the latch is not a
+register. An edge of the gated clock with an unknown enable makes every flop
+behind the gate unknown where its next value differs from its present one.
+The check was run twice on the release 1.0 clean run's ECO database, at commit 1e68eff:
+once against the patched RTL, and once against a copy in which only the
+toggle moved to the ungated clock, with the idle gate's enable
+(``run | run_delayed | rst``) as its register enable. The two copies have
+the same function, and the check proved the netlist equal to both. The note
+appears with the patched RTL and is gone with the copy. The copy's enable is
+the same expression that feeds the latch, so the unknown value comes from the
+latch's own state and not from its input.
+
+.. list-table:: ``signoff run ... --only rtl`` on the ECO netlist
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - RTL
+     - Registers proved
+     - Points on random cycles
+     - Outputs always X
+   * - patched RTL (``make eco_rtl``)
+     - 4778 of 5971
+     - 1193 of 19041
+     - ``out_i``, ``out_q`` (32)
+   * - toggle on the ungated clock
+     - 4752 of 5976
+     - 1224 of 19016
+     - none
+   * - base run, frozen RTL on the base netlist
+     - 4752 of 5974
+     - 1222 of 19010
+     - none
+
+The other figures differ as well. With the toggle unknown, the check matches
+the 32 ``table_access.coef_wdata`` bits that it lists as unmatched in the
+other two runs. Every run gave 0 differences in 64 random runs of 20,000
+cycles.
+
+A four-state simulation of the chirp generator of both revisions (Yosys
+reading as the check does, Icarus) shows the same behaviour. A single cycle
+of X was put on the trigger, on ``CTRL.RUN``, on ``TRIANGLE``, into the
+toggle, or into the idle gate's latch on a trigger edge. With ``TRIANGLE``
+set, the base's frequency register was known again at the next trigger, 36
+cycles later. The ECO's register stayed X through 14 more triggers, until
+the reset, the fall of ``CTRL.RUN`` or the fall of ``TRIANGLE`` cleared the
+toggle at cycle 400.
+
+This does not matter for the design's use. The toggle is known after every
+sample reset, because the idle gate's enable includes the reset. A
+four-state simulation of the whole patched RTL from an all-X start has the
+toggle known on the third cycle after the reset is asserted. Later in that
+simulation ``RUN`` and ``TRIANGLE`` were set together at cycle 76. The 300
+cycles held a reversing trigger, and the outputs were known from cycle 163
+to the end. From a known start, no X appeared in 2,000 cycles with six
+reversing triggers. The own four-state reset check passed on both ECO
+netlists in the clean run. The outputs themselves are proved, so the note
+costs only random-run coverage behind the chirp generator, where most of the
+1193 points left to random runs lie (LO and mixer products). In the run
+against the copy the outputs are compared in the random cycles, and no
+difference was found on the same ECO netlist. The copy is not delivered,
+because the ECO puts the toggle on the chirp's gated leaf.
+
+The start state that the check gives the RTL's latches is not documented.
+The entry through the idle gate therefore rests on the run against the copy
+and on the simulation, not on a trace from the check itself.
+
 Stage times
 -----------
 
