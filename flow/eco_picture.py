@@ -1,5 +1,5 @@
-# run by klayout -zz -rd base=BASE_DUMP -rd added=BOXES -rd area="X0 Y0 X1 Y1" -rd units=DBU -rd target=PNG
-# -r flow/eco_picture.py
+# run by klayout -zz -rd base=BASE_DUMP -rd added=BOXES -rd area="X0 Y0 X1 Y1" -rd region="X0 Y0 X1 Y1"
+# -rd units=DBU -rd target=PNG -r flow/eco_picture.py
 import pya
 
 SCALE = 8
@@ -34,4 +34,16 @@ with open(added) as stream:
         fields = line.split()
         if len(fields) == 5:
             draw([int(value) for value in fields[1:5]], 0xFFFF3030, 0xFFFFFF00)
+
+# the chirp region's outline in cyan, two pixels wide
+left, bottom, right, top = (int((int(value) / dbu - origin) * SCALE)
+                            for value, origin in zip(region.split(), (x0, y0, x0, y0)))
+for x in range(max(0, left), min(width, right + 1)):
+    for y in (bottom, bottom + 1, top - 1, top):
+        if 0 <= y < height:
+            picture.set_pixel(x, height - 1 - y, 0xFF00E0E0)
+for y in range(max(0, bottom), min(height, top + 1)):
+    for x in (left, left + 1, right - 1, right):
+        if 0 <= x < width:
+            picture.set_pixel(x, height - 1 - y, 0xFF00E0E0)
 picture.write_png(target)

@@ -30,9 +30,14 @@ if {$area eq {}} {
 }
 write_file $report_dir/eco_added_boxes.txt "[join $boxes \n]\n"
 
+# the picture shows the chirp region and the added cells with 5 um around them
+source flow/chirp_region.tcl
+set region [chirp_region $base_dir/3_floorplan.odb]
+puts "[llength $boxes] added cells span [format {%.2f %.2f %.2f %.2f} {*}[lmap value $area {expr {double($value) / $units}}]] um,\
+  chirp region [format {%.2f %.2f %.2f %.2f} {*}[lmap value $region {expr {double($value) / $units}}]] um"
 set margin [expr {5 * $units}]
-set area_um [lmap value [list [expr {[lindex $area 0] - $margin}] [expr {[lindex $area 1] - $margin}] \
-  [expr {[lindex $area 2] + $margin}] [expr {[lindex $area 3] + $margin}]] {expr {double($value) / $units}}]
-puts "[llength $boxes] added cells within [format {%.1f %.1f %.1f %.1f} {*}$area_um] um"
+set area_um [lmap value [list [expr {min([lindex $area 0], [lindex $region 0]) - $margin}] \
+  [expr {min([lindex $area 1], [lindex $region 1]) - $margin}] [expr {max([lindex $area 2], [lindex $region 2]) + $margin}] \
+  [expr {max([lindex $area 3], [lindex $region 3]) + $margin}]] {expr {double($value) / $units}}]
 exec klayout -zz -rd base=$build_dir/base_dump.txt -rd added=$report_dir/eco_added_boxes.txt -rd area=$area_um \
-  -rd units=$units -rd target=$report_dir/eco_added_cells.png -r flow/eco_picture.py 2>@1
+  -rd region=$region -rd units=$units -rd target=$report_dir/eco_added_cells.png -r flow/eco_picture.py 2>@1
