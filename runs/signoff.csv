@@ -26,11 +26,11 @@ dcr_eco,die_area_um2,31827.9
 dcr_eco,eco_instances,211
 dcr_eco,excepted_endpoints,2184
 dcr_eco,exceptions,13
-dcr_eco,hold_slack_ns,0.010017
+dcr_eco,hold_slack_ns,0.010016
 dcr_eco,max_delays_ns,10.8889
 dcr_eco,period_ns,0.8889
-dcr_eco,power_mw,99.8543
-dcr_eco,setup_slack_ns,0.010845
+dcr_eco,power_mw,99.8542
+dcr_eco,setup_slack_ns,0.010865
 dcr_eco,synth_cells,76387
 dcr_eco,timed_endpoints,38864
-dcr_eco,wire_length_um,463028
+dcr_eco,wire_length_um,463012
