@@ -679,13 +679,13 @@ they are. The ECO revision's abstract is the base's file, byte for byte, and
 the bump pattern holds for both. Its timing models, SDC, netlist, parasitics
 and scan chains are its own.
 
-The ECO revision's figures come from the clean run, in which ``make signoff``
-rebuilt both revisions from a clean checkout and the ECO stage and its
-sign-off ran at commit fb18d65 (run record Triangle ECO revision), from that
-run's reports in ``build/dcr_eco/reports/`` and from the ECO revision's
-views. The base revision of that run has the closure run's final DEF and
-netlist, byte for byte, and the base figures beside them are those of the
-sections above.
+The ECO revision's figures come from the release 1.0.1 clean run, in which
+``make signoff`` rebuilt both revisions from a clean checkout at commit
+301475b and the ECO stage and its sign-off ran at that commit (run record
+Release 1.0.1). They are read from that run's reports in
+``build/dcr_eco/reports/`` and from the ECO revision's views. The base
+revision of that run has the closure run's final DEF and netlist, byte for
+byte, and the base figures beside them are those of the sections above.
 
 Changes against the base
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -729,13 +729,13 @@ The counts come from the sign-off checks frozen and placement and from the
 ECO stage's reports (``eco_instances.txt``, ``eco_cones.txt``). No clock
 buffer is added, removed or moved.
 
-The new cells are placed beside the chirp generator, in the region that the
-ECO stage takes from the base layout (the middle 80% of the chirp generator's
-cells in each direction, grown by 2 um), which spans 37.1 to 90.0 um in x and
-85.6 to 133.6 um in y. Their boxes in the final DEF span 44.0 to 86.1 um in x
-and 92.6 to 126.9 um in y. Of the 211, 199 lie wholly inside the box that
-the floorplan keeps at low density (Trumpeter-DCR specification, section Size
-and floorplan) and the other 12 within 4.1 um of its edges.
+The new cells are placed in the chirp region that the floorplan reserves at
+low density (Trumpeter-DCR specification, section Size and floorplan), which
+spans 48.1 to 83.1 um in x and 93.1 to 131.4 um in y. The ECO stage reads
+this box from the floorplan database and stops if a legalized cell lies
+outside it. The cells' boxes in the final database span 49.3 to 82.4 um in x
+and 93.7 to 126.9 um in y (``eco_added_boxes.txt``), so all 211 lie wholly
+inside the region.
 
 .. list-table:: New flops (``eco_cones.txt``)
    :header-rows: 1
@@ -797,23 +797,23 @@ Timing
      - Hold TT
      - Hold FF
    * - func
-     - +10.8 (+10.8)
+     - +10.9 (+10.8)
      - +119.9 (+119.5)
-     - +161.7 (+161.5)
+     - +161.8 (+161.5)
      - +23.6 (+23.6)
      - +14.1 (+14.1)
      - +10.0 (+10.0)
    * - shift
-     - +5,195.4 (+5,194.2)
-     - +5,397.7 (+5,398.2)
-     - +5,508.3 (+5,508.7)
+     - +5,194.5 (+5,194.2)
+     - +5,397.0 (+5,398.2)
+     - +5,507.9 (+5,508.7)
      - +16.8 (+14.1)
      - +14.1 (+14.1)
      - +10.0 (+10.0)
    * - capture
-     - +5,195.4 (+5,194.2)
-     - +5,397.7 (+5,398.2)
-     - +5,508.3 (+5,508.7)
+     - +5,194.5 (+5,194.2)
+     - +5,397.0 (+5,398.2)
+     - +5,507.9 (+5,508.7)
      - +16.8 (+14.1)
      - +14.1 (+14.1)
      - +10.0 (+10.0)
@@ -849,7 +849,7 @@ worst is 77.6 ps at SS (``clkbuf_macro_6/A``), as in the base.
      - 272.7
      - 344.7
    * - TT
-     - 234.7
+     - 234.8
      - 219.3
      - 257.7
      - 205.0
@@ -877,8 +877,8 @@ registers than the base's, the registers nearest its own mean arrival. The
      - Reference pin
      - Offset from the mean, SS / TT / FF (ps)
    * - func, capture
-     - ``request_channel/response_rdata[11]_reg/CLK``
-     - 0.0 / 0.0 / 0.0
+     - ``fir_mac/lane[0].sum_i[6]_reg/CLK``
+     - 0.0 / +0.1 / +0.1
    * - shift
      - ``delay_line/bank[2].memory.rdata[28]_reg/CLK``
      - -0.1 / -0.1 / +0.1
@@ -889,9 +889,10 @@ The windows at the pins were taken from the ECO revision's models in the same
 way as the base's (the largest setup and hold constraint over the bits of each
 group and both edges, and the range of clock-to-output delays at 11.52 fF).
 They equal the base's table, Timing at the pins, at every corner. No arc of
-those groups differs by more than 0.001 ps. Outside them, the setup arcs of
-``rst_sample_n`` differ by up to 0.2 ps and the clock-to-output arcs of
-``scan_out[15]`` by up to 1.6 ps, both at SS.
+those groups differs by more than 0.003 ps (the ADC inputs' setup and hold
+arcs at SS). Outside them, the setup arcs of ``rst_sample_n`` differ by up to
+0.2 ps and the clock-to-output arcs of ``scan_out[15]`` by up to 1.2 ps, both
+at SS.
 
 IR drop and power
 ~~~~~~~~~~~~~~~~~
@@ -924,25 +925,13 @@ alone and are estimates (see SRAM models).
 Views
 ~~~~~
 
-On a copy of the ECO revision's views in ``build/views_eco``, held against
-the patched RTL in ``build/eco/rtl/`` (``make eco_rtl``, then ``make
-check_revision_views VIEWS_DIR=build/views_eco`` with ``VIEWS_RTL`` as ``make
-check_views`` sets it), the check passes:
+``make check_views`` was run on the views of the release 1.0.1 clean run,
+the base's held against ``rtl/`` and the ECO revision's against the patched
+RTL in ``build/eco/rtl/``:
 
 .. code-block:: text
 
-   rtl: 207 port bits, clocks clk_sample, clk_fabric
-   abstract        207 pins, 0 missing, 0 extra, 0 of another direction
-   abstract supply pins: VSS GROUND on M9, VDD POWER on M9
-   abstract obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 RVTN RVTP SLVTN SLVTP
-   model SS        207 pins, 0 missing, 0 extra, 0 of another direction
-   model TT        207 pins, 0 missing, 0 extra, 0 of another direction
-   model FF        207 pins, 0 missing, 0 extra, 0 of another direction
-   netlist         207 pins, 0 missing, 0 extra, 0 of another direction
-   func           clocks clk_sample on clk_sample, clk_fabric on clk_fabric; 202 ports with delays, 2 held constant, 1 bounded as asynchronous
-   shift          clocks clk_sample on clk_sample, clk_fabric on clk_fabric; 205 ports with delays, 0 held constant, 0 bounded as asynchronous
-   capture        clocks clk_sample on clk_sample, clk_fabric on clk_fabric; 205 ports with delays, 0 held constant, 0 bounded as asynchronous
-   check_views: the views in build/views_eco match the rtl's 207 port bits and carry every clock and port budget
+   CHECK_VIEWS_OUTPUT
 
 The ECO adds no port, and this check cannot tell the two revisions' views
 apart. They differ in the netlist, the parasitics, the SDC's reference
