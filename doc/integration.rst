@@ -927,11 +927,23 @@ Views
 
 ``make check_views`` was run on the views of the release 1.0.1 clean run,
 the base's held against ``rtl/`` and the ECO revision's against the patched
-RTL in ``build/eco/rtl/``:
+RTL in ``build/eco/rtl/``. It passed on both, and printed for the ECO
+revision:
 
 .. code-block:: text
 
-   CHECK_VIEWS_OUTPUT
+   rtl: 207 port bits, clocks clk_sample, clk_fabric
+   abstract        207 pins, 0 missing, 0 extra, 0 of another direction
+   abstract supply pins: VSS GROUND on M9, VDD POWER on M9
+   abstract obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 RVTN RVTP SLVTN SLVTP
+   model SS        207 pins, 0 missing, 0 extra, 0 of another direction
+   model TT        207 pins, 0 missing, 0 extra, 0 of another direction
+   model FF        207 pins, 0 missing, 0 extra, 0 of another direction
+   netlist         207 pins, 0 missing, 0 extra, 0 of another direction
+   func           clocks clk_sample on clk_sample, clk_fabric on clk_fabric; 202 ports with delays, 2 held constant, 1 bounded as asynchronous
+   shift          clocks clk_sample on clk_sample, clk_fabric on clk_fabric; 205 ports with delays, 0 held constant, 0 bounded as asynchronous
+   capture        clocks clk_sample on clk_sample, clk_fabric on clk_fabric; 205 ports with delays, 0 held constant, 0 bounded as asynchronous
+   check_views: the views in build/dcr_eco/views match the rtl's 207 port bits and carry every clock and port budget
 
 The ECO adds no port, and this check cannot tell the two revisions' views
 apart. They differ in the netlist, the parasitics, the SDC's reference

@@ -1,6 +1,56 @@
 Release 1.0.1
 =============
 
+Release 1.0.1 is commit b924280. It keeps release 1.0's RTL, base flow and
+base database, puts the ECO revision's new cells in the one chirp region
+that the specification defines, and answers the findings of a release check
+of release 1.0: a mutant whose verdict changed from run to run, the DRC
+windows never checked, sign-off's count of rerouted nets, an X note in the
+ECO revision's ``rtl`` check and the Debian packages that CI uses.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Run
+     - Commit
+     - What
+   * - region run
+     - 301475b
+     - ``make eco_triangle THREADS=8`` on a copy of the closure run's
+       ``build/dcr``, with the region from the floorplan, to see the cells
+       placed before the clean run reached its ECO stage
+   * - clean run
+     - 301475b
+     - ``make signoff THREADS=8 RECORD=1`` in a clean clone with an empty
+       ``build/``: both revisions to GDS, their sign-off and own scripts,
+       without a stop, 08:31 to 12:21 (13,767 s)
+   * - release runs
+     - b924280
+     - ``signoff run signoff/dcr.toml --release`` and ``signoff run
+       signoff/dcr_eco.toml --release`` on the clean run's databases, each
+       with its own output folder, side by side
+   * - DRC draws
+     - d1397d5, 301475b
+     - ``signoff run ... --only drc --seed K --out ...`` on the base's and
+       the ECO revision's final GDS (sections DRC coverage and DRC on the
+       ECO revision)
+
+The clean run's base DEF and netlist are byte-identical to release 1.0's,
+and its ECO DEF and netlist to the region run's. The commits from 301475b to
+b924280 add make targets (``lo_low_bit``, ``eco_rerouted``), the CI script's
+package installation, the ECO picture's region outline, records and
+documents, and the clean run's rows of ``runs/signoff.csv``; none is an input
+of a flow or ECO stage, of the bench or of a sign-off configuration.
+
+.. code-block:: text
+
+   SIGNOFF PASS dcr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dcr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 Mutant 0
 --------
 
@@ -13,9 +63,12 @@ of ``cos_low_product`` in lane 2's LO lookup, on the B input of the sum in
 
    assign cos_product = (cos_high_product <<< 8) + cos_low_product;
 
-Every sign-off run whose ``mutants.csv`` is still on this machine proved it
-equivalent and drew a replacement, so each counted 30 of 30 with two others
-proved equivalent. The commit of each run is the one its clone held when the
+Up to release 1.0, every sign-off run whose ``mutants.csv`` is still on this
+machine proved it equivalent and drew a replacement, so each counted 30 of 30
+with two others proved equivalent. In release 1.0.1 the ECO revision's proof
+did not decide it in the clean run and the base's did not in the release
+run, and each of those runs counted it a survivor, as the release check that
+found it did. The commit of each run is the one its clone held when the
 run started. The two early runs were made in a build folder outside a clone,
 and their commit is the first whose files match every input hash in the
 run's ``report.json``.
@@ -103,6 +156,26 @@ run's ``report.json``.
      - efb17a8
      - 30 of 30, 2 equivalent
      - equivalent
+   * - ``ci_function`` (CI at 7beae19), 26 Dec 09:50
+     - 7beae19
+     - 30 of 30, 2 equivalent
+     - equivalent
+   * - ``dcr`` (release 1.0.1 clean run), 26 Dec 10:35
+     - 301475b
+     - 30 of 30, 2 equivalent
+     - equivalent
+   * - ``dcr_eco`` (release 1.0.1 clean run), 26 Dec 11:55
+     - 301475b
+     - 29 of 30, 1 equivalent
+     - survived
+   * - ``release_dcr`` (release 1.0.1), 26 Dec 12:19
+     - b924280
+     - 29 of 30, 1 equivalent
+     - survived
+   * - ``release_dcr_eco`` (release 1.0.1), 26 Dec 12:19
+     - b924280
+     - 30 of 30, 2 equivalent
+     - equivalent
 
 The mutant is equivalent for every table word and every phase, not only when
 the table macro is cut out of the proof. The shifted high product has zeros
@@ -145,6 +218,168 @@ as the RTL splits it:
 
 No bench run can catch this mutant, so no test was added for it. A run whose
 proof does not decide it within sign-off's time limit counts it as a
-survivor and reports 29 of 30 (97%), which still meets the bar of 85%. No
-run on this machine did so. The proof covers ``dcr_lo`` alone, whose text is
+survivor and reports 29 of 30 (97%), which still meets the bar of 85%. The
+ECO revision's sign-off in the release 1.0.1 clean run did so; its mutant
+run (``mutants/runs/0.log.cmd``, the ``registers`` run with
+``+signoff_mutant=0``) ends in ``BENCH PASS``. The proof covers ``dcr_lo`` alone, whose text is
 the same in every lane and which the triangle patch does not change.
+
+One chirp region
+----------------
+
+In release 1.0 the ECO stage drew its own region around the chirp
+generator's cells in the base's final layout (37.1 to 90.0 um by 85.6 to
+133.6 um), while the specification's low-density box comes from the
+floorplan's trial placement (48.1 to 83.1 um by 93.1 to 131.4 um). Twelve of
+the 211 new cells lay outside that box, up to 4.1 um from its edges.
+
+The chirp region now has one definition, the floorplan's box (Trumpeter-DCR
+specification, section Size and floorplan). The floorplan stores it as the
+partial blockage of its database, and the ECO stage and ``make eco_region``
+read it from there (``flow/chirp_region.tcl``). The stage aims new cells
+1.6 um and 0.54 um inside the box's edges and stops if a legalized cell lies
+outside it. Shown failing once: ``make eco_region`` with the release 1.0 ECO
+database and its instance list reports the 12 cells and exits with 1.
+
+.. list-table:: New cells against the chirp region (48.07 to 83.08 um by 93.09 to 131.35 um)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.0.1
+   * - Region that the ECO stage places in
+     - 37.1 to 90.0 by 85.6 to 133.6 um (final layout)
+     - the floorplan's box
+   * - New cells outside the box
+     - 12 of 211
+     - 0 of 211
+   * - Extent of the new cells (um)
+     - 44.0 to 86.1 by 92.6 to 126.9
+     - 49.3 to 82.4 by 93.7 to 126.9
+   * - Largest legalization move of a new cell
+     -
+     - 0.6 um
+   * - Instances added, moved
+     - 211, 0
+     - 211, 0
+
+The change moved cells of the patch, so the ECO revision was built again in
+the clean run below and signed off again. The patch itself is the same: the
+same 205 cells are added, the same 146 base pins rewired and the same 292
+nets rerouted by the patch, and the new flops take the same leaves and
+chain places. Repair added the same 6 buffers.
+
+Rerouted nets
+-------------
+
+Sign-off's ``frozen`` check counts the nets whose wiring differs between the
+base's routed database and the ECO revision's (``nets_rerouted``). The ECO
+stage lists the nets whose pins it changed, one list for the patch and one
+for each repair round. ``make eco_rerouted`` compares the two final DEFs net
+by net and sorts every difference by the list that names it. On the clean
+run's databases it counts the same total as sign-off:
+
+.. code-block:: text
+
+   nets in the start 85920, in the final 86131
+   new nets 211, removed nets 0
+   nets of both whose wiring differs 120, whose pins differ 87
+   new nets plus nets whose wiring differs 331
+   listed by patch 292: new 205, wiring differs 87, wiring the same 0, absent 0
+   listed by repair_1 17: new 15, wiring differs 2, wiring the same 0, absent 0
+   wiring differs, listed by no stage 33 (pins changed 0)
+   new, listed by no stage 0
+   listed by a stage, new or wiring differs 298
+   changed wiring of those from the nearest added cell: 6.09 um at most, 0.00 um median
+
+So the count is the 211 new nets (every net of a new cell's output) plus 120
+existing nets. 298 of these are named by the stage's lists, which hold 309
+entries because 11 nets appear in both the patch's and the repair's list.
+The other 33 keep their pins. The incremental detailed route moved their
+wiring to make room for the new wires: the changed part of each lies within
+1.2 um of an added cell, and one within 6.1 um. The stage's own count
+("nets rerouted 292" and 17) is the nets that it released for rerouting, not
+those that the router touched. In release 1.0 the same comparison gives
+sign-off's 333 as 211 new nets, 122 existing ones and 35 unlisted
+neighbours.
+
+DRC on the ECO revision
+-----------------------
+
+A seed picks the same windows on both revisions' GDS, since both share the
+die: the windows streamed by seeds 1 and 5 on the ECO revision's GDS
+equalled those of the same seeds on the base's. The new cells meet 13
+windows (columns 5 to 8, rows 9 to 13, counted from the south-west corner
+in windows of 9.781 x 9.432 um). Sign-off's own draw covers two of them,
+and the base's draws showed that seeds 6, 7, 5 and 2 add the other eleven.
+Those four draws ran on the region run's ECO GDS, whose final DEF and
+netlist are byte-identical to the clean run's. ``flow/drc_windows.py``
+reads each draw's windows from its folder:
+
+.. code-block:: text
+
+   seed     windows  new union  verdict
+   default       69   69    69  pass, 0 markers
+   6             69   47   116  pass, 0 markers
+   7             69   37   153  pass, 0 markers
+   5             69   30   183  pass, 0 markers
+   2             69   15   198  pass, 0 markers
+
+   windows holding the added cells: 13 windows, 13 checked
+
+Every draw passed, with 0 markers outside the 16 rules that stock blocks
+break. The five draws checked 198 of the ECO revision's 345 windows.
+
+Release runs
+------------
+
+On the clean run's databases at commit b924280, each revision's release run
+passed, the ``record`` check holding every figure to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dcr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table:: Mutants in release 1.0.1
+   :header-rows: 1
+
+   * - Run
+     - All (bar 85%)
+     - Control (bar 70%)
+     - Mutant 0
+   * - clean run, ``dcr``
+     - 30 of 30
+     - 19 of 20
+     - proved equivalent by sign-off
+   * - clean run, ``dcr_eco``
+     - 29 of 30
+     - 19 of 20
+     - survived
+   * - release run, ``dcr``
+     - 29 of 30
+     - 19 of 20
+     - survived
+   * - release run, ``dcr_eco``
+     - 30 of 30
+     - 19 of 20
+     - proved equivalent by sign-off
+
+The control miss in every run is mutant 100, the load condition of the
+coefficient lane register in ``dcr_table_access``, which no port-level test
+can observe. ``make check_views`` then passed on both revisions' views,
+written in the same clone.
+
+CI
+--
+
+``.ci/run`` now installs the Debian packages that the checks call when they
+are missing (make, git, patch, time, z3 and util-linux for ``prlimit``),
+checks that each command then lies on ``PATH``, and stops with the tool's
+name for any other missing tool (Yosys, SymbiYosys, OpenROAD, Verilator,
+Icarus Verilog and ``signoff`` come from no package in the versions used).
+With ``z3`` hidden from ``PATH`` it installs the package and then stops,
+since the package's ``z3`` is still hidden; with ``signoff`` hidden it stops
+with ``missing tool: signoff``. CI passed on a clean clone of 7beae19 with
+an empty ``HOME`` in 23.6 minutes.
+

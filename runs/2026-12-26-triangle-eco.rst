@@ -42,13 +42,28 @@ Runs
        the ECO stage ran at fb18d65. No base stage input differs between the
        two commits, and the base's final DEF, netlist and parasitics are
        byte-identical to the closure run's. SIGNOFF PASS for ``dcr`` and
-       ``dcr_eco``, OWN PASS for both.
+       ``dcr_eco``, OWN PASS for both (release 1.0).
+   * - region run
+     - 301475b
+     - ``make eco_triangle THREADS=8`` on a copy of the closure run's
+       ``build/dcr``, with the new cells placed in the floorplan's chirp
+       region (record Release 1.0.1). 211 instances added, none outside the
+       region; setup +10.9 ps at SS, hold +10.0 ps at FF in the stage's
+       timing.
+   * - release 1.0.1 clean run
+     - 301475b
+     - ``make signoff THREADS=8 RECORD=1`` in a clean clone with an empty
+       ``build/``, without a stop. The base's final DEF and netlist are
+       byte-identical to release 1.0's, and the ECO's to the region run's.
+       SIGNOFF PASS for ``dcr`` and ``dcr_eco``, OWN PASS for both.
 
-Figures below come from the clean run. Its ECO database is the second ECO
-run's: the final DEF and netlist are byte-identical, the parasitics differ
-only in their date line, and the GDS only in the dates of its library and
-structure records, so a second run of the stage on the same inputs gives the
-same database.
+Figures below come from the release 1.0.1 clean run. The patch, the repair
+and every count of cells, pins, flops and chains are those of release 1.0;
+only the places of the patch's cells differ, and with them the wiring and
+the slack. In release 1.0 the ECO database of the clean run was the second
+ECO run's, byte for byte in its final DEF and netlist, and in release 1.0.1
+it is the region run's, so a second run of the stage on the same inputs
+gives the same database.
 
 .. code-block:: text
 
@@ -57,7 +72,7 @@ same database.
    pass frozen: pins, pin_order, outline, clock_tree, placement 0 changes; 0 frozen.except names that match no change
    pass drop/VSS: 1.4216 % (at most 3), 8.96 mV at delay_line/hold29814 (121.743, 117.72)
    pass drop/VDD: 1.4056 % (at most 3), 8.86 mV at delay_line/bank[4].memory.u_macro (215.524, 129.6)
-   pass hold/func/FF: 0.010017 ns (at least 0), delay_line/bank[1].memory.rdata[56]_reg/QN to delay_line/write_data[18]_reg/SI
+   pass hold/func/FF: 0.010016 ns (at least 0), delay_line/bank[1].memory.rdata[56]_reg/QN to delay_line/write_data[18]_reg/SI
    pass equiv: 5924 of 5924 registers' next states proved equal to the synthesised netlist
 
 The patch
@@ -127,20 +142,22 @@ which the ``[frozen]`` table excepts with its reason.
 Chain lengths went from 388 to 389 on chains 3 and 5. The 15 ``clk_sample``
 chains now hold 388 or 389 flops, and chain 15 (``clk_fabric``) keeps 96.
 
-The ECO stage places the new cells in a region beside the chirp generator
-that it takes from the base's final layout (the box of the middle 80% of the
-chirp's cells, grown by 2 um): 37.1 to 90.0 um in x and 85.6 to 133.6 um in
-y. They lie between 44.0 and 86.1 um in x and 92.6 and 126.9 um in y. The
-specification's low-density region, taken from the trial placement, is
-smaller (48.1 to 83.1 um by 93.1 to 131.4 um): 199 of the 211 cells lie
-wholly inside it and the other 12 within 4.1 um of its edges.
-``make eco_picture`` draws them in red over the
-base cells (``dcr_eco_added.png``, from the clean run):
+The ECO stage places the new cells in the chirp region that the floorplan
+reserves (Trumpeter-DCR specification, section Size and floorplan), 48.1 to
+83.1 um in x and 93.1 to 131.4 um in y, read from the floorplan database.
+They lie between 49.3 and 82.4 um in x and 93.7 and 126.9 um in y, all 211
+inside the region, and legalization moved none by more than 0.6 um. In
+release 1.0 the stage drew its own box from the final layout (37.1 to 90.0
+um by 85.6 to 133.6 um), and 12 cells lay outside the region.
+``make eco_picture`` draws them in red over the base cells, with the
+region's outline in cyan (``dcr_eco_added.png``, from the release 1.0.1
+clean run):
 
 .. image:: dcr_eco_added.png
 
 The ECO stage's final step draws the whole layout, cells coloured by unit,
-as the base's final stage does (``dcr_eco_final.png``, from the clean run):
+as the base's final stage does (``dcr_eco_final.png``, from the release
+1.0.1 clean run):
 
 .. image:: dcr_eco_final.png
 
@@ -148,10 +165,13 @@ Routing and repair
 ------------------
 
 The patch rerouted 292 nets incrementally (new nets, and base nets whose
-pins changed) with 0 router markers. Sign-off's frozen check counts 333 nets
-whose routing differs from the base's; the two counts were not reconciled. The first extraction showed the two
+pins changed) with 0 router markers. Sign-off's frozen check counts 331 nets
+whose wiring differs from the base's: the 211 new nets, 87 base nets whose
+pins the patch changed, 2 that the repair changed and 33 neighbours that the
+router moved (record Release 1.0.1, section Rerouted nets). The first
+extraction showed the two
 select nets of the new load multiplexers (84 and 13 loads) over the slew limit
-(85 slew and 1 capacitance violations) and setup at SS down to -332.0 ps.
+(85 slew and 1 capacitance violations) and setup at SS down to -323.0 ps.
 The first repair round, on new cells only with every base cell and net held,
 buffered them, resized one new cell and added a hold buffer on the toggle's
 output. ``repair_timing`` left the toggle's own scan input at +7.8 ps at FF,
@@ -178,22 +198,22 @@ second round found nothing to repair.
      - +15.6
      - +10.0
    * - after the patch
-     - -332.0
+     - -323.0
      -
      - +157.4
-     - +15.6
-     - -0.8
+     - +15.7
+     - -0.7
    * - after repair round 1
-     - +10.8
+     - +10.9
      -
      - +157.4
-     - +15.6
+     - +15.7
      - +10.0
    * - final
-     - +10.8
+     - +10.9
      - +117.2
      - +157.4
-     - +15.6
+     - +15.7
      - +10.0
 
 Sign-off
@@ -210,22 +230,22 @@ Sign-off
      - Hold TT
      - Hold FF
    * - func
-     - +10.8 (+10.8)
+     - +10.9 (+10.8)
      - +119.9 (+119.5)
-     - +161.7 (+161.5)
+     - +161.8 (+161.5)
      - +23.6 (+23.6)
      - +14.1 (+14.1)
      - +10.0 (+10.0)
    * - shift
-     - +5195 (+5194)
-     - +5398 (+5398)
+     - +5194 (+5194)
+     - +5397 (+5398)
      - +5508 (+5509)
      - +16.8 (+14.1)
      - +14.1 (+14.1)
      - +10.0 (+10.0)
    * - capture
-     - +5195 (+5194)
-     - +5398 (+5398)
+     - +5194 (+5194)
+     - +5397 (+5398)
      - +5508 (+5509)
      - +16.8 (+14.1)
      - +14.1 (+14.1)
@@ -261,10 +281,12 @@ The worst paths are the base's: setup inside the LO
      - pass (69 sampled windows of 345)
      - pass
    * - LVS (metal traced to the cells' pins)
-     - pass, 0 opens of 86,132 nets, 0 shorts
+     - pass, 0 opens of 86,133 nets, 0 shorts
      - pass
    * - Bench, coverage, mutants
-     - 11 runs pass; 100% lines, 99.4% branches; 30 of 30, 19 of 20 control
+     - 11 runs pass; 100% lines, 99.4% branches; 29 of 30 (mutant 0,
+       which ``make lo_low_bit`` proves equivalent, survived), 19 of 20
+       control
      - 8 runs; same coverage and mutants
 
 Own scripts on the ECO revision (``own_signoff.py --revision eco``): the scan

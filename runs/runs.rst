@@ -199,3 +199,43 @@ typical-only views and are estimates.
      - 0
      - 10,768 and 10,792
      - Closure run, Triangle ECO revision
+   * - release 1.0 runs (``--release``)
+     - d1397d5
+     - sign-off of both, SIGNOFF PASS
+     - +10.8 (both)
+     - 0
+     - +10.0 FF (both)
+     - 0
+     - 0
+     - 10,768 and 10,792
+     - Release 1.0
+   * - triangle ECO with the floorplan's chirp region
+     - 301475b
+     - ECO stage, 0 new cells outside the region
+     - +10.9
+     - 0
+     - +10.0 FF
+     - 0
+     - 0
+     - 10,792
+     - Release 1.0.1
+   * - release 1.0.1 clean run, both revisions
+     - 301475b
+     - sign-off of both, SIGNOFF PASS
+     - +10.8 and +10.9
+     - 0
+     - +10.0 FF (both)
+     - 0
+     - 0
+     - 10,768 and 10,792
+     - Release 1.0.1
+   * - release 1.0.1 runs (``--release``)
+     - b924280
+     - sign-off of both, SIGNOFF PASS
+     - +10.8 and +10.9
+     - 0
+     - +10.0 FF (both)
+     - 0
+     - 0
+     - 10,768 and 10,792
+     - Release 1.0.1

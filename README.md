@@ -16,44 +16,70 @@ the north and south edges, the filter between them, supply straps left out.
 The ECO revision's new cells lie in the chirp generator's low-density region
 (picture in the triangle ECO's run record).
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit d1397d5, the commit that the release runs judged. The
-commits after it change only documents and records. It delivers two
-revisions of `dcr`, both signed off:
+Release 1.0.1 is commit b924280, the commit that its release runs judged.
+The commits after it change only documents, records and the script that
+counts the DRC windows checked. It delivers two revisions of `dcr`, both
+signed off:
 
 - The base revision (up-chirp only), built by the flow from the frozen RTL.
 - The ECO revision, which adds `CTRL.TRIANGLE` (Trumpeter-DCR specification,
   section ECO provision). It is built from the base's routed database by
-  `make eco_triangle` and adds 211 instances. Pins, pin order, outline,
-  macros, the clock tree and the placement of every base cell are unchanged.
-  The new flops lengthen scan chains 3 and 5 to 389 flops, so those chains
-  invert at `scan_out` in this revision (integration notes, section ECO
-  revision).
+  `make eco_triangle` and adds 211 instances, all inside the chirp region.
+  Pins, pin order, outline, macros, the clock tree and the placement of
+  every base cell are unchanged. The new flops lengthen scan chains 3 and 5
+  to 389 flops, so those chains invert at `scan_out` in this revision
+  (integration notes, section ECO revision).
 
-One `make signoff THREADS=8 RECORD=1` in a clean clone with an empty
-`build/` built both revisions to GDS without a stop and gave SIGNOFF PASS
-for `dcr` (28 checks passed, the rest not applicable) and `dcr_eco` (29
-passed), and every own script passed on both. It took 11,514 s on 8 threads.
-The clone started at commit 9cf536c and was brought to fb18d65 while the
-base was being built and signed off, so the ECO stage ran at fb18d65. No base stage input
-differs between the two commits, and the base's final DEF and netlist are
-byte-identical to those of the closure run at dade5bc. On that run's
-databases at commit d1397d5, `signoff run --release` gave SIGNOFF PASS for
-`dcr` (29 passed) and `dcr_eco` (30 passed), the `record` check comparing
-each run's figures with `runs/signoff.csv` (record Release 1.0). `make
-views` then wrote both revisions' hand-off views in that clone, and `make
-check_views` passed on both.
+Release 1.0 was commit d1397d5. Release 1.0.1 keeps its RTL, base flow and
+base database, and changes the following (record *Release 1.0.1*):
+
+- The chirp region has one definition, the box that the floorplan reserves
+  (Trumpeter-DCR specification, section Size and floorplan), and the ECO
+  stage and `make eco_region` read it from the floorplan database. In
+  release 1.0 the stage drew its own box from the final layout, and 12 of
+  the 211 new cells lay outside the reserved one. None do now, so the ECO
+  revision was built and signed off again.
+- Sign-off's mutant 0 of the draw "all" (bit 7 of the LO correction's low
+  product inverted) cannot change any register or output, because the
+  shifted high product has zeros in bits 7:0 and no carry leaves the bit.
+  `make lo_low_bit`, part of `make formal` and CI, proves it for every
+  table word and fails on bit 8. No bench run can catch it, so a run whose
+  own proof does not decide it in time counts it as a survivor (29 of 30).
+- `make eco_rerouted` compares the revisions' DEFs net by net and accounts
+  for sign-off's count of rerouted nets against the ECO stage's lists.
+- Further DRC draws cover more of the die (see the open items), and every
+  window that holds a new cell of the ECO revision was checked on it.
+- The note of the ECO revision's `rtl` check that `out_i` and `out_q` are
+  always X in its random cycles is explained in the *Triangle ECO revision*
+  record: the new toggle keeps an X that it takes from the chirp's idle-gate
+  latch, where the base drops it at the next trigger.
+- `.ci/run` installs the Debian packages that the checks use.
+
+One `make signoff THREADS=8 RECORD=1` in a clean clone at commit 301475b
+with an empty `build/` built both revisions to GDS without a stop and gave
+SIGNOFF PASS for `dcr` (28 checks passed, the rest not applicable) and
+`dcr_eco` (29 passed), and every own script passed on both. It took
+13,767 s on 8 threads. No commit between 301475b and b924280 changes an
+input of a flow or ECO stage, the bench or a sign-off configuration. The
+base's final DEF and netlist are byte-identical to release 1.0's. On that
+run's databases at commit b924280, `signoff run --release` gave SIGNOFF
+PASS for `dcr` (29 passed) and `dcr_eco` (30 passed), the `record` check
+comparing each run's figures with `runs/signoff.csv`. `make views` wrote
+both revisions' hand-off views in that clone, and `make check_views` passed
+on both.
 
 RTL freeze is declared at commit 89db4f8 (Trumpeter-DCR specification,
 section RTL freeze). Since then only the bench's assertion
 control has changed in the frozen files, and the ECO's changes stand as
 patches in `eco/`.
 
-Figures come from the clean run unless the row names another. Timing
-figures that include SRAM paths, and the power and IR figures, rest on the
-macros' typical-only views and are estimates. The runs' records are
-*Closure run* (base), *Triangle ECO revision* and *Release 1.0* in `runs/`.
+Figures come from the release 1.0.1 clean run unless the row names another.
+Timing figures that include SRAM paths, and the power and IR figures, rest
+on the macros' typical-only views and are estimates. The runs' records are
+*Closure run* (base), *Triangle ECO revision*, *Release 1.0* and *Release
+1.0.1* in `runs/`.
 
 | Target | Specification | Base | ECO revision | Check |
 | --- | --- | --- | --- | --- |
@@ -63,11 +89,11 @@ macros' typical-only views and are estimates. The runs' records are
 | Corrected LO against true cosine and sine | 3 LSB | 2.18 LSB | same | `pytest model` |
 | No bank accessed twice in a cycle (R10) | proof at T = 3, 4, 5 | proved | same RTL | `make formal` |
 | Line and branch coverage | 90% | 100% and 99.4% | 100% and 99.4% | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30 in the clean run, 29 of 30 in the release run; 19 of 20 in both | 29 of 30 in the clean run, 30 of 30 in the release run; 19 of 20 in both | sign-off `mutants` (clean run at 301475b, release runs at b924280); the one miss of 30 is mutant 0, equivalent by `make lo_low_bit` |
 | Cells | planned size about 76,000, size bar 1.5 x 96,000 | 76,144 synthesized, 85,104 placed | 76,387 synthesized (patched RTL) | sign-off `size`, `placement` |
 | Outline | die 31,820 to 31,835 um2 | 224.964 x 141.48 um (31,828 um2, core 1.599:1) | unchanged | sign-off `goals`, `frozen` |
 | ECO instances added or moved | 400 at most | | 211 added, 0 moved | sign-off `goals`, `frozen` |
-| Setup slack, every mode, SS/TT/FF, extracted | met | +10.8 ps at SS (func) | +10.8 ps at SS (func) | sign-off `slack` |
+| Setup slack, every mode, SS/TT/FF, extracted | met | +10.8 ps at SS (func) | +10.9 ps at SS (func) | sign-off `slack` |
 | Hold slack, every mode and corner | met | +10.0 ps at FF | +10.0 ps at FF | sign-off `slack` |
 | Port registers against the mean clock arrival | 44 ps | 8.6 ps | 8.5 ps | sign-off `clocks` |
 | Clock-path slew at every tree pin, every mode and corner | 85 ps | 77.6 ps at SS | 77.6 ps at SS | own `clock_report` |
@@ -77,25 +103,22 @@ macros' typical-only views and are estimates. The runs' records are
 | SLVT share | 32% of cells at most | 3.6% | 3.6% | own `vt_share` |
 | Scan chains | 16, each flushed | 16 chains of 388, 389 and 96 flops | 16, the new flops in chains 3 and 5 (389 each) | own `scan_flush` |
 | No unknown control output after reset (R4) | four-state simulation | passes, synthesized and final netlists | passes, both ECO netlists | own `reset_xcheck` |
-| Router markers, DRC, LVS | none | 0, DRC clean in sampled windows, LVS by tracing | same | sign-off `routing`, `drc`, `lvs` |
+| Router markers, DRC, LVS | none | 0, DRC clean in every window drawn (DRC_BASE_UNION), LVS by tracing | 0, DRC clean in 198 windows over five draws, every window with a new cell among them, LVS by tracing | sign-off `routing`, `drc`, `lvs` |
 | Hand-off views | pins, clocks and budgets match the RTL | passes | passes | `make check_views` |
 
 Open items, each with its reason:
 
-- The ECO stage takes the new cells' region from the base's final layout
-  (the middle 80% of the chirp generator's cells, grown by 2 um). The
-  specification's low-density box was taken from the trial placement and is
-  smaller: 199 of the 211 new cells lie inside it and 12 within 4.1 um of its
-  edges. Sign-off judges no region, and the ECO's timing passes.
-- Sign-off's frozen check counts 333 nets whose routing differs from the
-  base's, against the ECO stage's 292 + 17 rerouted nets. The counts have not
-  been reconciled.
 - One control mutant survives on both revisions: the load condition of the
   coefficient lane register in `dcr_table_access` can be inverted with no
   visible effect, because the request fields it copies are held stable for
   the whole access, so no port-level test can observe it.
+- Mutant 0 of the draw "all" is equivalent (`make lo_low_bit`). Sign-off's
+  own proof decided it in the base's clean-run sign-off and not in the ECO
+  revision's, which therefore reports 29 of 30; the bar is 85%.
 - The DRC deck runs on sampled windows only (69 of the die's 345 in each
-  draw). The closure run's record lists five draws on the base.
+  draw), and the draws favour windows with many cells. DRC_COVERAGE
+- The ECO revision's `rtl` check compares `out_i` and `out_q` by proof only,
+  not in its random cycles (record *Triangle ECO revision*).
 - The SRAMs have no layout on this machine, so the GDS holds them as empty
   cells, and LVS traces metal to their LEF pins.
 - The SRAMs' views give each macro about 3.2 mW at 1.125 GHz, above the
