@@ -368,7 +368,7 @@ passed, the ``record`` check holding every figure to ``runs/signoff.csv``:
 The control miss in every run is mutant 100, the load condition of the
 coefficient lane register in ``dcr_table_access``, which no port-level test
 can observe. ``make check_views`` then passed on both revisions' views,
-written in the same clone.
+written in the same clone by ``make revision_views`` for each revision.
 
 CI
 --

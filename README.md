@@ -66,9 +66,9 @@ input of a flow or ECO stage, the bench or a sign-off configuration. The
 base's final DEF and netlist are byte-identical to release 1.0's. On that
 run's databases at commit b924280, `signoff run --release` gave SIGNOFF
 PASS for `dcr` (29 passed) and `dcr_eco` (30 passed), the `record` check
-comparing each run's figures with `runs/signoff.csv`. `make views` wrote
-both revisions' hand-off views in that clone, and `make check_views` passed
-on both.
+comparing each run's figures with `runs/signoff.csv`. In that clone `make
+revision_views`, once for each revision as `make views` runs it, wrote the
+hand-off views, and `make check_views` passed on both.
 
 RTL freeze is declared at commit 89db4f8 (Trumpeter-DCR specification,
 section RTL freeze). Since then only the bench's assertion
