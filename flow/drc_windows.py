@@ -155,6 +155,8 @@ def windows_meeting(box):
 
 parser = argparse.ArgumentParser(description="windows that sign-off's sampled drc checked, draw by draw, and their union")
 parser.add_argument("draws", nargs="+", help="draw folders (holding drc/windowN.gds), as FOLDER or LABEL=FOLDER")
+parser.add_argument("--screened", nargs="+", default=[], help="draws stopped once their windows were written: "
+                    "they count in how often windows are picked, not in the union")
 parser.add_argument("--cells", help="box list (name x0 y0 x1 y1 in nm) whose windows are listed and marked e/E")
 parser.add_argument("--def", dest="def_file", help="placed DEF whose standard cells are counted in each window")
 parser.add_argument("--box", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"), help="a region in um whose windows are listed")
@@ -178,6 +180,18 @@ for entry in arguments.draws:
     rows.append((label, len(cells), len(new), len(covered), status, str(folder)))
     print(f"draw {label}: {' '.join(f'{column},{row}' for column, row in cells)}")
 
+
+# screened draws show how the windows are picked, and checked nothing
+picked = set(covered)
+for name in arguments.screened:
+    folder = Path(name)
+    cells, _ = read_draw(folder)
+    picked |= set(cells)
+    for cell in cells:
+        picks[cell] = picks.get(cell, 0) + 1
+    print(f"screened {folder.name}: {' '.join(f'{column},{row}' for column, row in cells)}")
+draws = len(arguments.draws) + len(arguments.screened)
+
 print()
 print(f"{'seed':<8} {'windows':>7} {'new':>4} {'union':>5}  verdict")
 for label, count, new, union, status, folder in rows:
@@ -187,14 +201,16 @@ print()
 # how often windows of each cell count were drawn
 if arguments.def_file:
     counts = cells_per_window(arguments.def_file)
-    print(f"{'cells':<9} {'windows':>7} {'drawn':>5} {'picks per window':>16}")
+    print(f"{draws} draws, {len(arguments.screened)} of them screened only")
+    print(f"{'cells':<9} {'windows':>7} {'checked':>7} {'picked':>6} {'picks per window and draw':>25}")
     for low, high in [(0, 0), (1, 49), (50, 149), (150, 299), (300, 399), (400, None)]:
         group = [(column, row) for column in range(COLUMNS) for row in range(ROWS)
                  if counts.get((column, row), 0) >= low and (high is None or counts.get((column, row), 0) <= high)]
-        drawn = sum(1 for cell in group if cell in covered)
+        checked = sum(1 for cell in group if cell in covered)
+        chosen = sum(1 for cell in group if cell in picked)
         total = sum(picks.get(cell, 0) for cell in group)
         span = f"{low}+" if high is None else f"{low}" if low == high else f"{low}-{high}"
-        print(f"{span:<9} {len(group):>7} {drawn:>5} {total / len(group) if group else 0:>16.2f}")
+        print(f"{span:<9} {len(group):>7} {checked:>7} {chosen:>6} {total / len(group) / draws if group else 0:>25.4f}")
     print()
 
 # windows holding the listed cells
