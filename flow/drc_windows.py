@@ -165,6 +165,7 @@ arguments = parser.parse_args()
 # draws in the order given
 covered = set()
 picks = {}
+pickers = []
 rows = []
 for entry in arguments.draws:
     label, _, name = entry.rpartition("=")
@@ -178,6 +179,7 @@ for entry in arguments.draws:
     for cell in cells:
         picks[cell] = picks.get(cell, 0) + 1
     rows.append((label, len(cells), len(new), len(covered), status, str(folder)))
+    pickers.append((label, set(cells)))
     print(f"draw {label}: {' '.join(f'{column},{row}' for column, row in cells)}")
 
 
@@ -189,6 +191,8 @@ for name in arguments.screened:
     picked |= set(cells)
     for cell in cells:
         picks[cell] = picks.get(cell, 0) + 1
+    match = re.search(r"(?:seed|screen)(\d+)$", folder.name)
+    pickers.append((match.group(1) if match else folder.name, set(cells)))
     print(f"screened {folder.name}: {' '.join(f'{column},{row}' for column, row in cells)}")
 draws = len(arguments.draws) + len(arguments.screened)
 
@@ -213,6 +217,24 @@ if arguments.def_file:
         print(f"{span:<9} {len(group):>7} {checked:>7} {chosen:>6} {total / len(group) / draws if group else 0:>25.4f}")
     print()
 
+# seeds that pick a set of windows, taken greedily, screened draws included
+def report_windows(title, windows):
+    print(f"{title}: {len(windows)} windows, {len(windows & covered)} checked")
+    for cell in sorted(windows):
+        seeds = [label for label, cells in pickers if cell in cells]
+        name = f"{cell[0]},{cell[1]}"
+        print(f"  {name:<6} {'checked' if cell in covered else 'unchecked':<9}  picked by {' '.join(seeds) or 'none'}")
+    left = set(windows)
+    cover = []
+    while left:
+        label, cells = max(pickers, key=lambda entry: len(entry[1] & left))
+        if not cells & left:
+            break
+        cover.append(f"{label} ({len(cells & left)})")
+        left -= cells
+    print(f"  seeds that pick them all but {len(left)}: {' '.join(cover)}")
+
+
 # windows holding the listed cells
 marked = set()
 if arguments.cells:
@@ -222,12 +244,10 @@ if arguments.cells:
             continue
         box = [float(value) / 1000 for value in fields[1:]]
         marked |= windows_meeting(box)
-    print(f"windows holding the listed cells: {' '.join(f'{c},{r}' for c, r in sorted(marked))} "
-          f"({len(marked)}, {len(marked & covered)} covered)")
+    report_windows(f"windows holding the cells of {arguments.cells}", marked)
 if arguments.box:
-    region = windows_meeting(arguments.box)
-    print(f"windows meeting {' '.join(f'{value:g}' for value in arguments.box)} um: "
-          f"{' '.join(f'{c},{r}' for c, r in sorted(region))} ({len(region)}, {len(region & covered)} covered)")
+    report_windows(f"windows meeting {' '.join(f'{value:g}' for value in arguments.box)} um", windows_meeting(arguments.box))
+print()
 
 print(f"union {len(covered)} of {COLUMNS * ROWS} windows (column,row from the south-west corner, "
       f"{WINDOW_WIDTH:.3f} x {WINDOW_HEIGHT:.3f} um; # checked, . not checked)")
