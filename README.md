@@ -103,7 +103,7 @@ on the macros' typical-only views and are estimates. The runs' records are
 | SLVT share | 32% of cells at most | 3.6% | 3.6% | own `vt_share` |
 | Scan chains | 16, each flushed | 16 chains of 388, 389 and 96 flops | 16, the new flops in chains 3 and 5 (389 each) | own `scan_flush` |
 | No unknown control output after reset (R4) | four-state simulation | passes, synthesized and final netlists | passes, both ECO netlists | own `reset_xcheck` |
-| Router markers, DRC, LVS | none | 0, DRC clean in every window drawn (DRC_BASE_UNION), LVS by tracing | 0, DRC clean in 198 windows over five draws, every window with a new cell among them, LVS by tracing | sign-off `routing`, `drc`, `lvs` |
+| Router markers, DRC, LVS | none | 0, DRC clean in 259 of 345 windows over 14 draws, LVS by tracing | 0, DRC clean in 198 windows over five draws, every window with a new cell among them, LVS by tracing | sign-off `routing`, `drc`, `lvs` |
 | Hand-off views | pins, clocks and budgets match the RTL | passes | passes | `make check_views` |
 
 Open items, each with its reason:
@@ -116,7 +116,12 @@ Open items, each with its reason:
   own proof decided it in the base's clean-run sign-off and not in the ECO
   revision's, which therefore reports 29 of 30; the bar is 85%.
 - The DRC deck runs on sampled windows only (69 of the die's 345 in each
-  draw), and the draws favour windows with many cells. DRC_COVERAGE
+  draw), and the draws favour windows with many cells. Fourteen passing
+  draws on the base checked 259 windows, every one that holds 50 or more
+  standard cells. The other 86 hold fewer (54 none) and lie under and
+  between the macros and along the die's edges, where a window without
+  cells is picked about once in 170 draws, so no few further draws reach
+  them (record Release 1.0.1, section DRC coverage).
 - The ECO revision's `rtl` check compares `out_i` and `out_q` by proof only,
   not in its random cycles (record *Triangle ECO revision*).
 - The SRAMs have no layout on this machine, so the GDS holds them as empty
