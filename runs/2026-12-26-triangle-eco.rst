@@ -388,35 +388,47 @@ and on the simulation, not on a trace from the check itself.
 Stage times
 -----------
 
-.. list-table:: ``make eco_triangle``, 8 threads, clean run
+.. list-table:: ``make eco_triangle``, 8 threads, clean runs of release 1.0 and 1.0.1
    :header-rows: 1
 
    * - Stage
-     - Wall time (s)
+     - Wall time, 1.0 (s)
+     - Wall time, 1.0.1 (s)
      - Peak memory (GB)
    * - synthesis of the patched RTL
      - 193
+     - 216
      - 0.4
    * - patch, incremental route
      - 998
-     - 17.2
+     - 1,176
+     - 17.5
    * - extraction (each of three)
      - 28 to 31
+     - 32 to 39
      - 1.0
    * - repair round 1
      - 873
-     - 17.0
+     - 1,040
+     - 17.7
    * - repair round 2
      - 73
+     - 83
      - 2.7
    * - final (reports, GDS)
      - 122
+     - 227
      - 4.4
+
+The release 1.0.1 clean run shared the machine with DRC draws and other
+work, which accounts for its longer times.
 
 Not checked
 -----------
 
-The DRC deck ran on sampled windows only. Timing on SRAM paths, power and IR
+The DRC deck ran on sampled windows only: five draws on the ECO revision
+checked 198 of its 345 windows, every window that holds a new cell among
+them (record Release 1.0.1). Timing on SRAM paths, power and IR
 drop rest on the SRAMs' typical-only views and are estimates. The equivalence
 check compares the ECO netlist with scan held off; the chains are covered by
 the own scan flush.
