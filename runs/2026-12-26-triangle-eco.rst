@@ -420,8 +420,8 @@ Stage times
      - 227
      - 4.4
 
-The release 1.0.1 clean run shared the machine with DRC draws and other
-work, which accounts for its longer times.
+The release 1.0.1 clean run ran while DRC draws and other work shared the
+machine.
 
 Not checked
 -----------
