@@ -635,6 +635,6 @@ name for any other missing tool (Yosys, SymbiYosys, OpenROAD, Verilator,
 Icarus Verilog and ``signoff`` come from no package in the versions used).
 With ``z3`` hidden from ``PATH`` it installs the package and then stops,
 since the package's ``z3`` is still hidden; with ``signoff`` hidden it stops
-with ``missing tool: signoff``. CI passed on a clean clone of 7beae19 with
-an empty ``HOME`` in 23.6 minutes.
+with ``missing tool: signoff``. CI passed on clean clones of 7beae19 and
+019fe96 with an empty ``HOME``, in 23.6 and 18.4 minutes.
 
