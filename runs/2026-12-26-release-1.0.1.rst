@@ -63,7 +63,7 @@ of ``cos_low_product`` in lane 2's LO lookup, on the B input of the sum in
 
    assign cos_product = (cos_high_product <<< 8) + cos_low_product;
 
-Up to release 1.0, every sign-off run whose ``mutants.csv`` is still on this
+Up to release 1.0, every sign-off run whose ``mutants.csv`` was kept on this
 machine proved it equivalent and drew a replacement, so each counted 30 of 30
 with two others proved equivalent. In release 1.0.1 the ECO revision's proof
 did not decide it in the clean run and the base's did not in the release
