@@ -148,7 +148,8 @@ for any other that is missing.
 
 The test command is `make ci` (what `.ci/run` runs). It runs the model's
 tests, the check that the committed vectors equal the model's, the bank-access
-and recursion proofs, the triangle ECO's equivalence proof, the ECO
+and recursion proofs, the LO low-bit proof, the triangle ECO's equivalence
+proof, the ECO
 configuration's lock, design and bench checks on the patched copies,
 `signoff run signoff/dcr.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement, the floorplan and scan check, and
@@ -159,7 +160,8 @@ the flow through global placement, the floorplan and scan check, and
 | `make synth`, `scan`, `floorplan`, `pdn`, `global_place`, `place` | the flow's stages, each into `build/dcr/` |
 | `make core_size` | outline at 52% from the synthesized area |
 | `make check_floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers |
-| `make formal` | bank-access proof at T = 3, 4 and 5, and the recursion's equivalence by PDR |
+| `make formal` | bank-access proof at T = 3, 4 and 5, the recursion's equivalence by PDR, and `make lo_low_bit` |
+| `make lo_low_bit` | proof that inverting bit 7 of the LO correction's low product changes no register or output of `dcr_lo` (sign-off's mutant 0), with bit 8 as the control that must fail |
 | `make formal_induction` | the recursion's equivalence by k-induction (about 30 minutes) |
 | `make cts`, `global_route`, `detail_route`, `eco`, `final` | clock tree, routing, fill, ECO on the routed database, extraction and GDS |
 | `make signoff` | both revisions: the base through the flow to GDS, `signoff run signoff/dcr.toml` and the own scripts, then the ECO revision, `signoff run signoff/dcr_eco.toml` and the own scripts on its files; fails if either fails (`RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` applies the release bars) |
