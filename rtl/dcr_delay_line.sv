@@ -233,17 +233,46 @@ module dcr_delay_line
       addr <= address;
     end
 
+    // the write data reaches only a bank that writes: toward the others it is held at zero, so that their pins and
+    // the buffers in front of them stay still
     dcr_sram_128x64 memory (
-      .clk   (clk),
-      .ce    (ce),
-      .we    (we),
-      .addr  ({3'b000, addr}),
-      .wdata (write_data[b%2]),
-      .rdata (rdata)
+      .clk     (clk),
+      .rst     (rst),
+      .scan_en (scan_en),
+      .ce      (ce),
+      .we      (we),
+      .addr    ({3'b000, addr}),
+      .wdata   (write_data[b%2] & {WORD_BITS{we}}),
+      .rdata   (rdata)
     );
 
     assign bank_rdata[b] = rdata;
   end
+
+`ifndef SYNTHESIS
+  // the slot that is neither written nor read in a frame rests: its banks are never selected, so their gates stay
+  // closed for the whole frame. the selects are registered, so the slot is taken one edge later too
+  logic [NUM_SLOTS-1:0] select_slot;
+  logic [NUM_SLOTS-1:0] resting_slot;
+  logic                 select_clear;
+
+  always_ff @(posedge gated_clk) begin
+    select_slot <= slot;
+  end
+
+  always_ff @(posedge clk) begin
+    select_clear <= clear;
+  end
+
+  assign resting_slot = rotate(select_slot, NUM_SLOTS - 1);
+
+  for (genvar s = 0; s < NUM_SLOTS; s++) begin : resting
+    resting_banks_closed: assert property (
+      @(posedge clk) disable iff (clear || select_clear)
+      !resting_slot[s] || !bank[2*s].ce && !bank[2*s+1].ce
+    );
+  end
+`endif
 
   // read control pipeline
   logic                 pins_valid;

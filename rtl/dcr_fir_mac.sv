@@ -69,12 +69,14 @@ module dcr_fir_mac
     assign addr = run ? coef_word : coef_addr;
 
     dcr_sram_128x64 memory (
-      .clk   (clk),
-      .ce    (ce),
-      .we    (we),
-      .addr  ({3'b000, addr}),
-      .wdata (coef_wdata),
-      .rdata (coef_rdata[j])
+      .clk     (clk),
+      .rst     (rst),
+      .scan_en (scan_en),
+      .ce      (ce),
+      .we      (we),
+      .addr    ({3'b000, addr}),
+      .wdata   (coef_wdata),
+      .rdata   (coef_rdata[j])
     );
   end
 

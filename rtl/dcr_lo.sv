@@ -98,12 +98,14 @@ module dcr_lo
   assign ram_addr = run ? table_index : tab_addr;
 
   dcr_sram_256x32 table_ram (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (tab_wdata),
-    .rdata (ram_rdata)
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .ce      (ram_ce),
+    .we      (ram_we),
+    .addr    (ram_addr),
+    .wdata   (tab_wdata),
+    .rdata   (ram_rdata)
   );
 
   assign tab_rdata = ram_rdata;
