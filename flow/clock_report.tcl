@@ -17,7 +17,7 @@ if {![info exists ::env(CLOCK_MODE)]} {
         exec env CLOCK_MODE=$mode CLOCK_CORNER=$kit_corner SDC=$sdc CLOCK_DB=$database CLOCK_SPEF=$parasitics \
           openroad -no_init -no_splash -exit flow/clock_report.tcl > $log 2>@1
       }]
-      lappend summary {*}[regexp -all -inline -line {^(?:clock|slew) .*$} [read_file $log]]
+      lappend summary {*}[regexp -all -inline -line {^(?:clock|slew|macro gates) .*$} [read_file $log]]
       if {$status} {
         lappend failed "$mode $corner"
       }
@@ -61,6 +61,14 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 load_parasitics
+
+# each macro behind its own gate
+set problems [check_macro_gates]
+if {$problems ne ""} {
+  puts "macro gates $mode $corner: $problems"
+  exit 1
+}
+puts "macro gates $mode $corner: every macro clocked through its own gate"
 
 # skew and insertion delay
 report_clock_skew -setup -digits 1

@@ -187,6 +187,51 @@ proc check_macros {} {
   return [join $problems "\n"]
 }
 
+# the clock gate that drives a macro's clock pin and nothing else, or ""
+proc macro_clock_gate {macro} {
+  set net [[$macro findITerm $::macro_clock_pin] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set gate ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$gate eq "" || $loads != 1 || ![string match $::clock_gate_cells [[$gate getMaster] getName]]} {
+    return ""
+  }
+  return $gate
+}
+
+# every macro's clock pin is driven through its own gate, and each gate is fed from the clock tree
+proc check_macro_gates {} {
+  set problems {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set gate [macro_clock_gate $inst]
+    if {$gate eq ""} {
+      lappend problems "[$inst getName]: its clock pin is not driven through a gate of its own"
+    } elseif {[[$gate findITerm CLK] getNet] eq "NULL"} {
+      lappend problems "[$inst getName]: its gate [$gate getName] has no clock"
+    } else {
+      # a gate fed from another gate's output, such as the read register's, would open a cycle late
+      foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match $::clock_gate_cells [[[$iterm getInst] getMaster] getName]]} {
+          lappend problems "[$inst getName]: its gate [$gate getName] is fed from the gated clock of [[$iterm getInst] getName]"
+        }
+      }
+    }
+  }
+  return [join $problems "\n"]
+}
+
 # clock arrival by unit, and the skew between units that exchange data: for each pair, the mean offset of the capturing
 # unit from the launching one, the launch's latest against the capture's earliest (what setup loses at worst) and the
 # capture's latest against the launch's earliest (what hold loses at worst)

@@ -7,13 +7,18 @@ set_dont_use $dont_use_place
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set block [ord::get_db_block]
 
-# the tree builder puts macros on a tree of their own, clocked well apart from the registers around them, so the
-# sram clock pins leave its view here and join the register tree afterwards
-set macros {}
+# the tree builder puts macros on a tree of their own, clocked well apart from the registers around them, so each
+# sram's own clock gate leaves its view here, with the macro behind it, and joins the register tree afterwards
+set macro_gates [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    [$inst findITerm $macro_clock_pin] disconnect
-    lappend macros $inst
+    set gate [macro_clock_gate $inst]
+    if {$gate eq ""} {
+      error "[$inst getName] is not clocked through a gate of its own"
+    }
+    [$gate findITerm CLK] disconnect
+    $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+    dict set macro_gates [$inst getName] $gate
   }
 }
 
@@ -21,7 +26,7 @@ foreach inst [$block getInsts] {
 # short wire, and is sized for its load: the tree's first buffers, or its registers alone where they are few
 set gates {}
 foreach inst [$block getInsts] {
-  if {![string match $clock_gate_cells [[$inst getMaster] getName]]} {
+  if {![string match $clock_gate_cells [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] eq "NULL"} {
     continue
   }
   set sinks {}
@@ -99,66 +104,6 @@ foreach port $clock_ports {
   }
   puts [format "%s: %.1f um from its pin buffer to the tree's root, %d repeaters" $port $length $count]
 }
-
-# each sram gets a buffer of its own beside its clock pin, fed from the net above the leaf that clocks its read
-# register, so that it neither loads that leaf nor runs late
-proc read_register_clock {macro} {
-  set counts [dict create]
-  foreach iterm [$macro getITerms] {
-    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set loads [[$iterm getNet] getITerms]
-    # a repair buffer may stand between the macro and its register
-    for {set depth 0} {$depth < 3 && [llength $loads] > 0} {incr depth} {
-      set next {}
-      foreach load $loads {
-        if {![$load isInputSignal]} {
-          continue
-        }
-        set inst [$load getInst]
-        set clock [$inst findITerm CLK]
-        if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
-          dict incr counts [[$clock getNet] getName]
-        } elseif {[[$inst getMaster] getType] eq "CORE" && [llength [$inst getITerms]] <= 4} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next {*}[[$output getNet] getITerms]
-            }
-          }
-        }
-      }
-      if {[dict size $counts] > 0} {
-        break
-      }
-      set loads $next
-    }
-  }
-  if {[dict size $counts] == 0} {
-    error "no read register found for [$macro getName]"
-  }
-  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-}
-set index 0
-foreach macro $macros {
-  set leaf [$block findNet [read_register_clock $macro]]
-  set feed $leaf
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
-      set feed [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
-  set pin [$macro findITerm $macro_clock_pin]
-  set box [$pin getBBox]
-  set side [expr {[$macro getOrient] in {R0 MX} ? -1 : 1}]
-  set x [expr {([$box xMin] + [$box xMax]) / 2 + $side * 2000}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  add_clock_buffer clkbuf_macro_$index $macro_clock_buffer $feed [list $pin] $x $y
-  puts "[$macro getName] clocked beside [$leaf getName] from [$feed getName]"
-  incr index
-}
-global_connect
-detailed_placement
 
 # the tree builder evens out gated and free branches only roughly, and its delay chains overshoot. so each chain
 # above registers that arrive late loses buffers, and each clock gate whose registers arrive early gets buffers at
@@ -275,6 +220,88 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 puts [format "clock balance: %d delay buffers removed, %d added at clock gates, clk_sample mean arrival %.1f ps" \
   $removed $added $mean]
+
+# each sram's gate stands beside its clock pin, fed from the net that feeds its read register's gate, so that the
+# macro is clocked with the registers around it and loads no leaf. the read register captures on the edge after a
+# read, so it has a gate of its own and never clocks the macro
+proc read_register_clock {macro} {
+  set counts [dict create]
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads [[$iterm getNet] getITerms]
+    # a repair buffer may stand between the macro and its register
+    for {set depth 0} {$depth < 3 && [llength $loads] > 0} {incr depth} {
+      set next {}
+      foreach load $loads {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+          dict incr counts [[$clock getNet] getName]
+        } elseif {[[$inst getMaster] getType] eq "CORE" && [llength [$inst getITerms]] <= 4} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next {*}[[$output getNet] getITerms]
+            }
+          }
+        }
+      }
+      if {[dict size $counts] > 0} {
+        break
+      }
+      set loads $next
+    }
+  }
+  if {[dict size $counts] == 0} {
+    error "no read register found for [$macro getName]"
+  }
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+}
+
+proc read_gate_feed {macro} {
+  set block [ord::get_db_block]
+  set net [$block findNet [read_register_clock $macro]]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match $::clock_gate_cells [[$driver getMaster] getName]]} {
+      return [[$driver findITerm CLK] getNet]
+    }
+    if {[$driver findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "the read register of [$macro getName] is not behind a clock gate"
+}
+
+dict for {name gate} $macro_gates {
+  set macro [$block findInst $name]
+  set feed [read_gate_feed $macro]
+  [$gate findITerm CLK] connect $feed
+  set box [[$macro findITerm $macro_clock_pin] getBBox]
+  set side [expr {[$macro getOrient] in {R0 MX} ? -1 : 1}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 + $side * 2000}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts "$name clocked by [$gate getName] from [$feed getName]"
+}
+set problems [check_macro_gates]
+if {$problems ne ""} {
+  error $problems
+}
 global_connect
 detailed_placement
 
