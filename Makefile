@@ -333,6 +333,13 @@ eco_rerouted:
 	  --added-boxes $(ECO_BUILD)/reports/eco_added_boxes.txt --out $(ECO_BUILD)/reports/eco_rerouted.txt
 
 # the project's own sign-off scripts, on the final netlist and database unless others are named
+# sign-off's per-instance power split by unit and cell class
+.PHONY: power_budget
+POWER_REPORT ?= build/signoff/$(DESIGN)/power/instances.tsv
+POWER_NETLIST ?= $(BUILD)/final.v
+power_budget:
+	python3 flow/power_budget.py $(POWER_REPORT) $(POWER_NETLIST) --cross
+
 .PHONY: scan_flush reset_xcheck vt_share netlist
 SIGNOFF_NETLIST ?= $(BUILD)/final.v
 SIGNOFF_DB ?= $(BUILD)/final.odb

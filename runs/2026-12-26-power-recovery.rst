@@ -1,0 +1,72 @@
+Power recovery for release 1.1
+==============================
+
+Release 1.0.1 draws 99.85 mW at SS on the workload (sign-off ``power``, clean run at 301475b). Release 1.1 is to
+bring the base revision to 90.0 mW or less with every other target of the specification held. This record gives
+the budget of release 1.0.1, the estimate for each lever before it was built, and the runs that measured them.
+
+Budget of release 1.0.1
+-----------------------
+
+``flow/power_budget.py`` splits sign-off's per-instance report (``power/instances.tsv``) by unit and by cell class.
+It classes cells from the final netlist's connectivity: a buffer whose chain ends only at macro data, address or
+control pins is a macro input buffer, one that ends only at scan inputs a scan-path buffer, a flop fed from a macro's
+read data a read register, and every buffer, inverter and gate above a clock pin part of the clock tree. The script
+stopped with an error on three spoiled inputs: a report cut short (565,994 instances missing), a report line with an
+unparsed number, and a netlist with a statement cut in two. The full table is ``runs/power_budget_1.0.1.txt``.
+
+.. code-block:: text
+
+   by class             cells  internal switching  leakage    total  share
+   macro                   16    48.426     0.560    2.062   51.049  51.1%
+   logic                41724     5.784     4.806    0.340   10.930  10.9%
+   flop                  5026     8.075     1.473    0.198    9.747   9.8%
+   buffer               12844     3.299     5.577    0.170    9.046   9.1%
+   arithmetic           15540     5.205     2.996    0.194    8.395   8.4%
+   clock buffer           541     2.061     2.618    0.019    4.698   4.7%
+   and-or                6249     1.434     0.662    0.062    2.158   2.2%
+   read register          896     1.496     0.403    0.038    1.937   1.9%
+   macro input buf       1022     0.269     1.276    0.009    1.554   1.6%
+   scan path buf         1237     0.193     0.085    0.002    0.280   0.3%
+   clock gate              25     0.027     0.024    0.001    0.052   0.1%
+
+By unit, the delay line draws 37.0 mW (32.1 of it in its ten banks), the four LO lanes 21.7 (12.7 in their tables),
+the filter 20.6 (6.3 in its two coefficient banks), the four mixers 9.8 and the clock tree 4.8 mW.
+
+Two findings set the plan. The macros' 51.0 mW is 48.4 mW of clock-pin energy, paid by every macro on every edge.
+And 12,844 buffers outside the clock tree, macro inputs and scan paths draw 9.0 mW. Of these, 11,040 (named
+``place*``, 9.6 mW with the few that reach macro pins) come from timing-driven global placement, which buffers every
+net by gain while the cells are still spread (the stage log shows 15,619 inserted and 11,040 kept in its second
+round) and keeps them. Hold buffers (``hold*``) are only 2,979 cells and 0.8 mW, and scan-path buffers 0.3 mW.
+
+Levers and estimates
+--------------------
+
+Each estimate was written before the run that measures it, from the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Basis
+     - Estimate
+   * - Clock gate for each SRAM, enabled by its ce
+     - the resting slot's two banks, 3.03 mW each; 16 ICGx5 in place of 16 BUFx8
+     - -6.0 mW
+   * - Read registers gated one edge after a read
+     - delay-line read registers 1.34 mW; 4 of 10 banks are not read in a cycle (two write, two rest)
+     - -0.5 mW
+   * - Delay-bank write data held at zero toward banks that do not write
+     - macro input buffers of the delay line 1.45 mW and the banks' 0.49 mW of pin switching, mostly write data;
+       8 of 10 banks stop toggling; 640 AND gates added
+     - -1.2 mW
+   * - Placement's gain buffers not kept; repair at detailed placement adds only what timing needs
+     - 11,040 buffers, 9.6 mW; their internal power (3.3 mW) and input pins go where they are not needed
+     - -2.0 to -3.0 mW
+   * - Downsizing on paths with slack after the tree and at global route (``repair_timing -recover_power``, margin
+       20 ps)
+     - logic, arithmetic and and-or cells draw 21.5 mW, mostly at the smallest allowed size already
+     - -0.5 mW
+
+The sum is 10.2 to 11.2 mW, to 88.7 to 89.7 mW, a thin margin. Left for later, each small by the table: the clock
+tree's delay buffers (28, about 0.25 mW), scan-path buffers (0.28 mW in all) and a Vt swap (leakage is 3.1 mW).
