@@ -107,6 +107,7 @@ set min_routing_layer M2
 set max_routing_layer M7
 set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* SDFHx4* ICGx*DC*}
 set repair_timing_at_placement 1
+set placement_keep_resize_overflow 0.0
 
 # corners
 set repair_corners {slow SS fast FF}
@@ -135,6 +136,8 @@ set port_skew_fraction 0.05
 set setup_margin 5
 set hold_margin 10
 set hold_buffer_limit 30
+set recover_power_percent 100
+set recover_power_margin 20
 set macro_clock_pin clk
 set port_register_ports {adc_* out_* h* rst_fabric_n}
 # units by clocked registers, and the pairs that exchange data, for the skew between them
