@@ -1,6 +1,8 @@
 (* blackbox *)
 module dcr_sram_256x32 (
   input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
