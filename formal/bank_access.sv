@@ -12,20 +12,24 @@ module bank_access
 );
 
   // start from reset, then leave every input free
+  // the clock starts low, because the wrappers' checks sample at the falling edge and their registers are set only
+  // by a rising one
   logic started = 1'b0;
+  logic fallen = 1'b0;
 
   always_ff @(posedge clk) begin
     started <= 1'b1;
   end
 
-  always_comb begin
-    if (!started) begin
-      assume (rst);
-    end
+  always_ff @(negedge clk) begin
+    fallen <= 1'b1;
   end
 
   always_comb begin
-    assume (!scan_en);
+    if (!started) begin
+      assume (rst);
+      assume (!fallen);
+    end
   end
 
   dcr_delay_line delay_line (
