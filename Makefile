@@ -168,17 +168,20 @@ ci_flow: $(BUILD)/5_global_place.odb
 	$(MAKE) check_floorplan CHECK_DB=$(BUILD)/5_global_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_global_place.odb
 
-# no bank takes two accesses in one cycle and every delay bank's gates open exactly in its selected cycles, at every
-# allowed size; the chirp recursion equals its first landed form
+# no bank takes two accesses in one cycle, every SRAM gate opens exactly in its macro's selected cycles and no table
+# or coefficient access is lost, at every allowed size; the chirp recursion equals its first landed form
 FIRST_RECURSION := 5dbbe0e
 
-# negative controls of the bank proof, each task with the check that its broken copy must fail
+# negative controls of the bank and table proofs, each task with the check that its broken copy must fail
 BANK_CONTROLS := late_gate:macro_gate_open early_read:read_gate_open resting_write:resting_banks_closed \
   double_write:single_access double_select:single_bank
+TABLE_CONTROLS := late_table_gate:table_ram.macro_gate_open late_coef_gate:coef_served \
+  early_read:table_ram.read_gate_open lost_write:table_served lost_merge:coef_served
 
 formal:
 	cd formal && sby -f -j 2 --prefix ../build/formal/bank_access bank_access.sby
-	for control in $(BANK_CONTROLS:%=bank_access/%); do \
+	cd formal && sby -f -j 2 --prefix ../build/formal/table_gates table_gates.sby
+	for control in $(BANK_CONTROLS:%=bank_access/%) $(TABLE_CONTROLS:%=table_gates/%); do \
 	  task=$${control%%:*}; check=$${control#*:}; \
 	  grep -q "failed assertion .*$$check" build/formal/$${task/\//_}/logfile.txt \
 	    || { echo "formal: control $$task did not fail $$check"; exit 1; }; \

@@ -148,9 +148,9 @@ for any other that is missing.
 
 The test command is `make ci` (what `.ci/run` runs). It runs the model's
 tests, the check that the committed vectors equal the model's, the
-bank-access and recursion proofs, the LO low-bit proof, the triangle ECO's
-equivalence proof, the ECO configuration's lock, design and bench checks on
-the patched copies,
+bank-access, table-access and recursion proofs, the LO low-bit proof, the
+triangle ECO's equivalence proof, the ECO configuration's lock, design and
+bench checks on the patched copies,
 `signoff run signoff/dcr.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement, the floorplan and scan check, and
 `signoff run --early` on the placed database.
@@ -160,7 +160,7 @@ the flow through global placement, the floorplan and scan check, and
 | `make synth`, `scan`, `floorplan`, `pdn`, `global_place`, `place` | the flow's stages, each into `build/dcr/` |
 | `make core_size` | outline at 52% from the synthesized area |
 | `make check_floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers |
-| `make formal` | bank-access proof at T = 3, 4 and 5, the recursion's equivalence by PDR, and `make lo_low_bit` |
+| `make formal` | bank-access and table-access proofs at T = 3, 4 and 5 (one access per bank and cycle, every SRAM gate open exactly in its macro's selected cycles, the resting slot's banks never selected, no table or coefficient access lost), each with negative controls that must fail, the recursion's equivalence by PDR, and `make lo_low_bit` |
 | `make lo_low_bit` | proof that inverting bit 7 of the LO correction's low product changes no register or output of `dcr_lo` (sign-off's mutant 0), with bit 8 as the control that must fail |
 | `make formal_induction` | the recursion's equivalence by k-induction (about 30 minutes) |
 | `make cts`, `global_route`, `detail_route`, `eco`, `final` | clock tree, routing, fill, ECO on the routed database, extraction and GDS |
@@ -193,7 +193,7 @@ A stage reruns only when the content of its inputs changes. `THREADS`
 | `tests/cases/` | generated vectors |
 | `constraints/` | SDC by mode, with common pieces by clock and interface |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `formal/` | bank-access, recursion and triangle equivalence proofs |
+| `formal/` | bank-access, table-access, recursion and triangle equivalence proofs |
 | `eco/` | the triangle ECO's RTL and bench patches, its design description, the ECO stage's settings and the trial count |
 | `signoff/` | sign-off configuration, locked limits, bump sources, pending items |
 | `runs/` | table of runs and a record of each run that decided something |
