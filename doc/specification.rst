@@ -270,14 +270,32 @@ Both macros are single-port with one cycle of read latency. Their views are
 typical-only: 218 ps clock-to-output, taken with a 10% derate, so every timing
 figure that includes them is an estimate. They have no write mask and all pins
 on the west edge on M4. Each sits in a wrapper (``dcr_sram_128x64``,
-``dcr_sram_256x32``) with its read register, clocked by the ungated sample
-clock. Read data therefore arrives two edges after the cycle that presents the
-address. Only 16 of the 128 words of a delay or coefficient bank are used.
+``dcr_sram_256x32``) with its read register and two clock gates. The macro's
+gate is enabled by the signal on the macro's ``ce`` pin in the same cycle, so
+the macro sees a clock edge only in a cycle in which it is accessed. The read
+register's gate opens on the edge after a read, so the register takes the word
+read and keeps it until the next read. After a write, whose read data nothing
+uses, it keeps the word last read. Read data therefore arrives two edges after
+the cycle that presents the address. Only 16 of the 128 words of a delay or
+coefficient bank are used.
 
 Each macro belongs to the datapath while ``CTRL.RUN`` is set and to the
 register port while it is clear. The choice is made in the sample domain. The
 macros, their input multiplexers and read registers are clocked outside the
 idle gates, because the register port uses them while the datapath is idle.
+The LO tables' and coefficient banks' select is a multiplexer of ``CTRL.RUN``
+and the register port's one-cycle select, not a flop output, so their gates
+take it in the same cycle. A gate enabled by a registered copy would open a
+cycle late and lose a table write, or the write of a coefficient
+read-modify-write.
+
+While running, the write slot's two delay banks and the T read slots' banks
+are accessed in every cycle, and the remaining slot's two banks rest for the
+whole frame, so their macro gates stay closed. Their read gates pass one edge
+at the start of the resting frame, to take the bank's last read of the
+previous frame. Toward a delay bank that does not
+write, the write data is held at zero, so that its pins and the hold buffers
+in front of them stay still.
 
 Register port and clock crossings
 ---------------------------------
@@ -332,8 +350,10 @@ has an asynchronous reset, and each domain's clock must run throughout its
 reset. Datapath registers that carry no control meaning have no reset.
 
 Clock gates are ICG cells behind ``dcr_clock_gate``, with their test enable tied
-to ``scan_en``. Synthesis places one at every enabled register group, and each
-datapath unit has an idle gate that closes while ``CTRL.RUN`` is clear. Every
+to ``scan_en``. Synthesis places one at every enabled register group, each
+datapath unit has an idle gate that closes while ``CTRL.RUN`` is clear, and
+each SRAM macro and its read register have gates of their own (section
+Memories). Every
 clock gate's enable includes its domain's reset, so that a synchronous reset
 reaches the flops behind a closed gate. The minimum lengths of the resets are
 given in the interface document.
@@ -453,8 +473,14 @@ Clock and power
 ---------------
 
 ``clk_sample`` enters at the middle of the west edge. Its tree balances the
-west capture flops, the east output flops and the macro clock pins. The SRAM
-clock pins hang on the register tree rather than on a separate macro tree, and
+west capture flops, the east output flops and the macro clock pins. Each SRAM
+is clocked from the register tree rather than from a separate macro tree. Its
+gate, an ICGx5, stands beside the macro's clock pin and is fed from the net
+that feeds the read register's gate, so the macro is clocked with the
+registers around it. An ICGx2 would give about 148 ps on the 25 fF clock pin
+and an ICGx4 about 78 ps before any wire, against the limit of 85 ps below. The
+clock report fails where a macro's clock pin is not driven through its own
+gate, or where that gate is fed from a gated clock. The
 the trunk runs on M5 and M6 under a double-spacing rule at the default width,
 since ASAP7's width tables allow only the default width or at least 0.12 um
 on M5 and 0.16 um on M6. Repeaters every 60 um at most carry the clock from
@@ -485,10 +511,19 @@ M1 to M7 only. Static IR drop is judged at the slow corner from the workload's
 activity, fed from bumps on a 50 um pitch for each rail, VDD and VSS offset by
 half a pitch, each a 16 um pad on the M9 straps beneath it.
 
-The SRAMs' power comes from their views, whose clock-pin energy gives each
-macro about 3 mW at 1.125 GHz, above the requirements' estimate of 1.5 mW. No
-setting lowers it, so the power and IR-drop figures are conservative
-estimates.
+The SRAMs' power comes from their views, whose clock-pin energy (1.345 pJ on
+each edge) gives a macro clocked in every cycle about 3.03 mW at 1.125 GHz,
+above the requirements' estimate of 1.5 mW. The macro gates stop that energy
+in every cycle without an access: while running, the resting slot's two delay
+banks draw none, and while ``CTRL.RUN`` is clear, no macro is clocked unless
+the register port reads or writes it. The views are typical-only, so the power
+and IR-drop figures are estimates.
+
+Workload power at SS is held to at most 90.0 mW for the base revision, and the
+ECO revision to within 0.5 mW of the base. Idle power (both clocks running,
+``CTRL.RUN`` clear) is measured by sign-off's power check over the workload
+run's idle stretch after its last stop (``signoff/dcr_idle.toml``) and should
+be about 10 mW or less.
 
 Test
 ----
