@@ -29,7 +29,9 @@ hold_clock_tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 # cells on paths with slack go down in size or up in threshold, keeping 20 ps for what routing costs
-repair_timing -recover_power $recover_power_percent -setup_margin $recover_power_margin
+if {$recover_power_percent > 0} {
+  repair_timing -recover_power $recover_power_percent -setup_margin $recover_power_margin
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
 global_route -start_incremental
 detailed_placement

@@ -137,7 +137,8 @@ set port_skew_fraction 0.05
 set setup_margin 5
 set hold_margin 10
 set hold_buffer_limit 30
-set recover_power_percent 100
+# recovery over every path with slack had not finished after 27 minutes at the tree stage
+set recover_power_percent 0
 set recover_power_margin 20
 set macro_clock_pin clk
 set port_register_ports {adc_* out_* h* rst_fabric_n}
