@@ -149,3 +149,80 @@ specification. The last column names the test or run that covers the finding.
      - ``rst_sample_n`` is asserted at least 4 cycles before ``clk_sample``
        stops and held until the clock has run 16 cycles after it restarts.
      - Bench run ``resets`` (clock stop, reset, restart).
+
+Release 1.1
+-----------
+
+The power recovery of release 1.1 was reviewed before work on it, with the
+requirements, the plan and the released project. Findings P1 to P5 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The clock-tree stage disconnected every macro clock pin before the
+       tree was built, so a macro gate would have had no sinks and the
+       gate-sizing loop would have divided by zero. Skipping such gates would
+       have left the later BUFx8 at each pin clocking the macro in every
+       cycle, and a gate fed from the read register's gated clock would open
+       a cycle after each access.
+     - high
+     - The macro gates leave the tree builder's view with their macros and
+       join the register tree after it, each beside its macro and fed from
+       the net that feeds the read register's gate. The read register has a
+       gate of its own. The clock report fails where a macro's clock pin is
+       not driven through its own gate, or where that gate is fed from a
+       gated clock.
+     - Clock-tree stage of the power runs (16 macros, each behind its
+       ICGx5); clock report in every mode and corner (it failed on release
+       1.0.1's database, 16 macros on BUFx8); bench on the final netlist
+       (sign-off ``gatesim``).
+   * - P2
+     - Sized as the flow sizes gates, a macro gate would be an ICGx2, about
+       148 ps at SS and 96 ps at TT on the 25 fF clock pin, and its clock pin
+       loads feed nets that were already the worst tree pins.
+     - high
+     - The macro gate is an ICGx5. Clock-path slew is read again at global
+       route and on the final layout.
+     - Clock report (every tree pin, every mode and corner); global-route
+       clock report of the power runs; sign-off ``clocks`` and
+       ``electrical``.
+   * - P3
+     - The LO tables' and coefficient banks' select is ``CTRL.RUN`` or the
+       register port's one-cycle pulse, so a gate enabled by a registered
+       copy would open a cycle late and lose a table write or the write of a
+       coefficient read-modify-write. The planned proof saw only the delay
+       line with the wrappers as black boxes.
+     - medium
+     - Every macro gate takes the signal on its ``ce`` pin in the same
+       cycle. The gate checks sit in both wrappers and are proved with the
+       real wrappers and clock gates, the table access included.
+     - ``make formal``: ``bank_access`` and ``table_gates`` at T = 3, 4 and
+       5 (each with negative controls, among them a late gate and a lost
+       table write); bench runs ``registers`` and ``workload`` (table and
+       coefficient loads while idle).
+   * - P4
+     - The plan's own figures reached about 93.8 mW after the gates, 3.8 mW
+       short, with about 3 mW resting on levers that had no estimate.
+     - medium
+     - The release 1.0.1 power is split by unit and cell class first, and
+       every lever gets an estimate. The split showed 11,040 buffers kept
+       from timing-driven global placement (9.6 mW), which are no longer
+       kept, and the delay banks' write data is held at zero toward banks
+       that do not write.
+     - Power budget and lever estimates in the runs record Power recovery
+       for release 1.1; each run's power by class.
+   * - P5
+     - Idle power was planned from a power computation of the project's
+       own.
+     - low
+     - Idle power is sign-off's power check in a second configuration,
+       windowed on the workload run's idle stretch.
+     - ``signoff/dcr_idle.toml`` with ``--only power`` on the final
+       netlist (55.1 mW on release 1.0.1's database).

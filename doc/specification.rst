@@ -638,9 +638,20 @@ no spare gates.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 89db4f8. Its code has not changed since commit
-0b36e62, and 89db4f8 changed comments only (the synthesized netlist is
-byte-identical). A functional change after freeze is made as an ECO on the
-routed database, with its RTL change kept as a patch that the ECO's flow
-applies to a copy, so that the frozen RTL and scripts still rebuild the base
-database.
+The RTL of releases 1.0 and 1.0.1 was frozen at commit 89db4f8. Its code had
+not changed since commit 0b36e62, and 89db4f8 changed comments only (the
+synthesized netlist is byte-identical). A functional change after freeze is
+made as an ECO on the routed database, with its RTL change kept as a patch
+that the ECO's flow applies to a copy, so that the frozen RTL and scripts
+still rebuild the base database.
+
+Release 1.1 changes the RTL once after that freeze, for power and not for
+function. Sign-off's power report of release 1.0.1 gave 99.8 mW at SS on the
+workload, 48.4 mW of it in the SRAMs' clock pins, with every macro clocked on
+every edge whether accessed or not. Commit 9fad226 adds the macro and read
+gates in both SRAM wrappers with their checks, and holds the delay banks'
+write data at zero toward banks that do not write (section Memories). The
+outputs are unchanged in every cycle, and the locked testbench passes
+unchanged. The RTL is frozen again at commit 9fad226. The triangle patch
+applies to it without fuzz, and ``make eco_formal`` proves the patched RTL
+with ``TRIANGLE`` at 0 equal to it.
