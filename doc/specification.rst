@@ -651,7 +651,6 @@ workload, 48.4 mW of it in the SRAMs' clock pins, with every macro clocked on
 every edge whether accessed or not. Commit 9fad226 adds the macro and read
 gates in both SRAM wrappers with their checks, and holds the delay banks'
 write data at zero toward banks that do not write (section Memories). The
-outputs are unchanged in every cycle, and the locked testbench passes
-unchanged. The RTL is frozen again at commit 9fad226. The triangle patch
+function is meant to be unchanged, and the locked testbench passes unchanged. The RTL is frozen again at commit 9fad226. The triangle patch
 applies to it without fuzz, and ``make eco_formal`` proves the patched RTL
 with ``TRIANGLE`` at 0 equal to it.
