@@ -200,6 +200,7 @@ module dcr_delay_line
     logic                 ce;
     logic                 we;
     logic [3:0]           addr;
+    logic [WORD_BITS-1:0] wdata;
     logic [WORD_BITS-1:0] rdata;
 
     for (genvar a = 0; a < ACCESSES; a++) begin : access
@@ -235,6 +236,15 @@ module dcr_delay_line
 
     // the write data reaches only a bank that writes: toward the others it is held at zero, so that their pins and
     // the buffers in front of them stay still
+    assign wdata = write_data[b%2] & {WORD_BITS{we}};
+
+`ifndef SYNTHESIS
+    write_data_held: assert property (
+      @(posedge clk)
+      we || wdata == '0
+    );
+`endif
+
     dcr_sram_128x64 memory (
       .clk     (clk),
       .rst     (rst),
@@ -242,7 +252,7 @@ module dcr_delay_line
       .ce      (ce),
       .we      (we),
       .addr    ({3'b000, addr}),
-      .wdata   (write_data[b%2] & {WORD_BITS{we}}),
+      .wdata   (wdata),
       .rdata   (rdata)
     );
 

@@ -51,27 +51,30 @@ module dcr_sram_128x64 (
   end
 
 `ifndef SYNTHESIS
-  // the gates' intent. at each rising edge, outside reset and shift, the macro's gate opens if and only if the macro
-  // is selected, and the read register's if and only if a read was selected one edge before. a gate passes its
-  // latched enable while clk is high, so its output is read at the falling edge
+  // the gates' intent, taken from the pins and not from the enables: at each rising edge the macro's gate opens if
+  // and only if the macro is selected, and the read register's if and only if a read was selected one edge before.
+  // reset and shift hold both open. a gate passes its latched enable while clk is high, so its output is read at
+  // the falling edge
   logic selected;
+  logic read_asked;
   logic read_selected;
   logic held_open;
 
   always_ff @(posedge clk) begin
     selected <= ce;
-    read_selected <= read_due;
+    read_asked <= ce & ~we;
+    read_selected <= read_asked;
     held_open <= rst | scan_en;
   end
 
   macro_gate_open: assert property (
     @(negedge clk)
-    held_open || macro_clk == selected
+    held_open ? macro_clk : macro_clk == selected
   );
 
   read_gate_open: assert property (
     @(negedge clk)
-    held_open || read_clk == read_selected
+    held_open ? read_clk : read_clk == read_selected
   );
 `endif
 
