@@ -40,7 +40,7 @@ INPUTS_6_detail_place := flow/detail_place.tcl flow/shrink_image.py flow/liberty
 INPUTS_7_cts := flow/cts.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl $(SDC_FILES) $(BUILD)/6_detail_place.odb
 INPUTS_8_global_route := flow/global_route.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl $(SDC_FILES) $(BUILD)/7_cts.odb
 INPUTS_9_detail_route := flow/detail_route.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl $(SDC_FILES) $(BUILD)/8_global_route.odb
-INPUTS_9_eco := flow/eco.tcl flow/extract.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl $(SDC_FILES) $(BUILD)/9_detail_route.odb
+INPUTS_9_eco := flow/eco.tcl flow/vt_recover.tcl flow/extract.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl $(SDC_FILES) $(BUILD)/9_detail_route.odb
 INPUTS_10_final := flow/final.tcl flow/stream.py flow/shrink_image.py flow/corners.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl $(SDC_FILES) \
   $(BUILD)/9_eco.odb
 

@@ -127,7 +127,16 @@ for {set round 1} {$round <= $eco_rounds && [violations $repair_corners] > 0} {i
 
 if {[llength $changes] == 0} {
   puts "nothing to mend"
-  lappend changes "no violations after extraction; the database passes unchanged"
-  write_db $build_dir/9_eco.odb
+  lappend changes "no violations after extraction"
 }
+
+# threshold voltage by slack, on the extracted timing
+source flow/vt_recover.tcl
+lassign [vt_recover $vt_recover_slack $setup_margin] swapped taken_back
+lappend changes "threshold voltage: $swapped cells from LVT to RVT, $taken_back of them taken back"
+report_to 9_eco_after.txt {
+  report_corner_slack "routed, extracted, after the threshold-voltage recovery" $repair_corners
+  puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+}
+write_db $build_dir/9_eco.odb
 write_file $report_dir/9_eco_changes.txt "[join $changes \n]\n"

@@ -165,6 +165,8 @@ set fill_cells {
 
 # final
 set eco_rounds 2
+# a third of the sample period: an RVT path is at most 35% slower than its LVT form
+set vt_recover_slack 300
 set extraction_rules $platform_dir/rcx_patterns.rules
 set stream_technology $platform_dir/KLayout/asap7.lyt
 set cell_streams [list \
