@@ -82,11 +82,12 @@ foreach port $clock_ports {
 }
 detailed_placement
 
-# both trees; the tree builder balances the gated branches against the free ones with delay buffers
+# both trees; the tree builder balances the gated branches against the free ones with delay buffers. it adds no
+# dummy loads to even out its leaves: 327 of them drew 0.44 mW on the workload for a few picoseconds of balance
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -apply_ndr none
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # repeaters on the long wire from each clock pin's buffer to the tree's root, which is common to every register, so
 # that they add insertion delay alike everywhere and no skew
