@@ -70,3 +70,62 @@ Each estimate was written before the run that measures it, from the table above.
 
 The sum is 10.2 to 11.2 mW, to 88.7 to 89.7 mW, a thin margin. Left for later, each small by the table: the clock
 tree's delay buffers (28, about 0.25 mW), scan-path buffers (0.28 mW in all) and a Vt swap (leakage is 3.1 mW).
+
+First run: the RTL levers
+-------------------------
+
+The first run (commit 169c18e, ``make final THREADS=7`` and a whole sign-off) carried the SRAM gates, the gated
+read registers and the held write data, with the clock-tree stage rewritten for the macro gates. Sign-off gave 28
+passed checks and failed only ``record`` (its figures differ from release 1.0.1's). Power on the workload was 93.84
+mW, against 99.85 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Estimate
+     - Measured (class or unit, release 1.0.1 to first run)
+   * - SRAM gates
+     - -6.0 mW
+     - macros 51.05 to 44.97 mW: -6.08 mW
+   * - Gated read registers
+     - -0.5 mW
+     - read registers 1.94 to 1.52 mW: -0.41 mW
+   * - Write data held at zero
+     - -1.2 mW
+     - macro input buffers 1.55 to 0.18 mW and the delay banks' pin switching 0.49 to 0.46 mW; part of the buffer
+       class now counts as ``buffer``, since the AND gates stand between it and the pins. The delay line as a whole
+       fell from 37.00 to 29.94 mW, 0.98 mW more than its macros
+
+Setup at SS was +7.1 ps and hold at FF +0.7 ps (sign-off ``slack``). Idle power, by ``signoff/dcr_idle.toml``, fell
+from 55.11 mW on release 1.0.1's database to 5.20 mW.
+
+Two sign-off mutants survived in that run: the read gate's enable flop stuck at 1, and the reset left out of a read
+gate's enable. Both change only when the read register is clocked, and the wrappers' gate checks then compared each
+gate with its own enable flop and skipped reset cycles. The checks now take the select from the macro's pins and
+require reset and shift to hold both gates open. The bench then fails on both mutants (``read_gate_open`` fires in
+``workload``, ``triggers`` and ``restarts``, and in ``resets``, ``saturation`` and ``handshake_resets``).
+
+Further levers and estimates
+----------------------------
+
+The first run left 3.8 mW to find. Two levers were estimated from its reports before the next run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Basis
+     - Estimate
+   * - LVT cells with 300 ps of setup slack to RVT, after routing
+     - of 78,599 LVT cells, 17,499 keep 270 ps or more at SS, with 8.46 mW of internal power and 0.22 mW of leakage;
+       RVT saves about 7% of internal power and 85% of leakage (Liberty, BUFx2 and BUFx8)
+     - -0.8 mW
+   * - No dummy loads in the clock tree
+     - 327 dummy loads drew 0.44 mW
+     - -0.4 mW
+
+Power recovery by downsizing was tried on the first run's global-route database alone: over 5% of the paths it
+resized 116 cells in 67 s and over 30% 504 cells (area -0.6%) in 59 s, with the worst setup slack unchanged, while
+over every path it had not ended after 27 minutes at the tree stage. Most cells already have the smallest allowed
+drive, so it was not taken further.
