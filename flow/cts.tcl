@@ -8,26 +8,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 set block [ord::get_db_block]
 
 # the tree builder puts macros on a tree of their own, clocked well apart from the registers around them, so each
-# sram's own clock gate leaves its view here, with the macro behind it, and joins the register tree afterwards. so
-# does the flop that opens the read register's gate: alone beside each macro, it would get a leaf of its own, far
-# out on a long net
+# sram's own clock gate leaves its view here, with the macro behind it, and joins the register tree afterwards
 set macro_gates [dict create]
-set read_flops [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set gate [macro_clock_gate $inst]
     if {$gate eq ""} {
       error "[$inst getName] is not clocked through a gate of its own"
     }
-    set flop [$block findInst [regsub {u_macro$} [$inst getName] $read_flop_name]]
-    if {$flop eq "NULL"} {
-      error "[$inst getName] has no $read_flop_name beside it"
-    }
     [$gate findITerm CLK] disconnect
-    [$flop findITerm CLK] disconnect
     $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
     dict set macro_gates [$inst getName] $gate
-    dict set read_flops [$inst getName] $flop
   }
 }
 
@@ -232,9 +223,8 @@ puts [format "clock balance: %d delay buffers removed, %d added at clock gates, 
   $removed $added $mean]
 
 # each sram's gate stands beside its clock pin, fed from the net that feeds its read register's gate, so that the
-# macro is clocked with the registers around it and loads no leaf; the flop that opens the read register's gate joins
-# the same net. the read register captures on the edge after a read, so it has a gate of its own and never clocks
-# the macro
+# macro is clocked with the registers around it and loads no leaf. the read register captures on the edge after a
+# read, so it has a gate of its own and never clocks the macro
 proc read_register_clock {macro} {
   set counts [dict create]
   foreach iterm [$macro getITerms] {
@@ -301,7 +291,6 @@ dict for {name gate} $macro_gates {
   set macro [$block findInst $name]
   set feed [read_gate_feed $macro]
   [$gate findITerm CLK] connect $feed
-  [[dict get $read_flops $name] findITerm CLK] connect $feed
   set box [[$macro findITerm $macro_clock_pin] getBBox]
   set side [expr {[$macro getOrient] in {R0 MX} ? -1 : 1}]
   set x [expr {([$box xMin] + [$box xMax]) / 2 + $side * 2000}]
