@@ -266,19 +266,25 @@ def main():
     by_class = defaultdict(lambda: [0, [0.0] * 4])
     cross = defaultdict(lambda: [0, [0.0] * 4])
     total = 0.0
+    physical_only = 0
     for name, cell, values in rows:
         if name not in instances:
-            fail(f"instance {name} of the power report is not in the netlist")
-        if instances[name][0] != cell:
+            # a netlist written without physical cells leaves out taps and fillers
+            if not cell.startswith(("TAPCELL", "FILLER", "DECAP")):
+                fail(f"instance {name} of the power report is not in the netlist")
+            physical_only += 1
+            klass = "physical"
+        elif instances[name][0] != cell:
             fail(f"instance {name} is {cell} in the power report and {instances[name][0]} in the netlist")
-        klass = classes[name]
+        else:
+            klass = classes[name]
         unit = unit_of(name, klass)
         for group, key in ((by_unit, unit), (by_class, klass), (cross, f"{unit}: {klass}")):
             group[key][0] += 1
             for index in range(4):
                 group[key][1][index] += values[index]
         total += values[3]
-    missing = len(instances) - len(rows)
+    missing = len(instances) - (len(rows) - physical_only)
     if missing:
         fail(f"{missing} netlist instances are not in the power report")
 
