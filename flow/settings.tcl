@@ -164,8 +164,9 @@ set fill_cells {
 
 # final
 set eco_rounds 2
-# a third of the sample period: an RVT path is at most 35% slower than its LVT form
-set vt_recover_slack 300
+# cells keeping this much setup slack are swapped, and swaps on paths left under the setup margin taken back: on the
+# first power run 300 ps swapped 14,570 cells for -0.85 mW, 100 ps 35,134 (1,066 taken back) for -1.85 mW
+set vt_recover_slack 100
 set extraction_rules $platform_dir/rcx_patterns.rules
 set stream_technology $platform_dir/KLayout/asap7.lyt
 set cell_streams [list \

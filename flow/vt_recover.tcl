@@ -1,7 +1,6 @@
-# cells on paths with ample setup slack go from LVT to their RVT twin, which has the same footprint and pins, so the
-# routing is untouched. an RVT cell draws about 7% less internal power and a seventh of the leakage for up to 35%
-# more delay, which a path with more than the threshold to spare absorbs even with every cell on it swapped. swaps on
-# any path that still falls below the margin are taken back
+# cells on paths with setup slack to spare go from LVT to their RVT twin, which has the same footprint and pins, so
+# the routing is untouched. an RVT cell draws about 7% less internal power and a seventh of the leakage for up to 35%
+# more delay, so the swaps on every path that falls below the margin are taken back, until none does
 proc vt_recover {threshold margin} {
   set db [ord::get_db]
   set chosen {}
