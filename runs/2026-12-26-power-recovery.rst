@@ -129,3 +129,39 @@ Power recovery by downsizing was tried on the first run's global-route database 
 resized 116 cells in 67 s and over 30% 504 cells (area -0.6%) in 59 s, with the worst setup slack unchanged, while
 over every path it had not ended after 27 minutes at the tree stage. Most cells already have the smallest allowed
 drive, so it was not taken further.
+
+Threshold voltage after routing
+-------------------------------
+
+``flow/vt_recover.tcl`` runs at the end of the routed ECO stage, on the extracted timing at SS and FF. It swaps
+every LVT cell whose output (and, for a flop, D input) keeps at least the threshold of setup slack to its RVT twin,
+then takes back the swaps on every path left under the setup margin of 5 ps, until none is. Clock-tree cells, which
+the flow holds, and clock gates stay as they are. It was tried on the first run's final database and judged with
+sign-off's power check on the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Threshold
+     - Swapped
+     - Taken back
+     - Setup SS / hold FF (ps)
+     - Power (mW)
+   * - none
+     - 0
+     - 0
+     - +7.1 / +0.7
+     - 93.84
+   * - 300 ps
+     - 14,570
+     - 0
+     - +7.2 / +4.2
+     - 92.99
+   * - 100 ps
+     - 35,134
+     - 1,066
+     - +5.7 / +4.1
+     - 91.99
+
+The estimate of -0.8 mW for 270 ps held for 300 ps (-0.85 mW). The flow uses 100 ps. Slower cells only add to hold
+slack, and the fast-corner hold rose from +0.7 to +4.1 ps.
