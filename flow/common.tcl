@@ -222,10 +222,21 @@ proc check_macro_gates {} {
       lappend problems "[$inst getName]: its gate [$gate getName] has no clock"
     } else {
       # a gate fed from another gate's output, such as the read register's, would open a cycle late
-      foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [string match $::clock_gate_cells [[[$iterm getInst] getMaster] getName]]} {
-          lappend problems "[$inst getName]: its gate [$gate getName] is fed from the gated clock of [[$iterm getInst] getName]"
+      set net [[$gate findITerm CLK] getNet]
+      for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
         }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+      if {$driver ne "" && [string match $::clock_gate_cells [[$driver getMaster] getName]]} {
+        lappend problems "[$inst getName]: its gate [$gate getName] is fed from the gated clock of [$driver getName]"
       }
     }
   }

@@ -22,6 +22,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a flop that only opens a clock gate (the idle gates' and read gates' delayed enables) stands alone near its gate,
+# far from other free-running registers, and would get a leaf of its own on a long net. it leaves the builder's view
+# too, and is clocked beside its gate from the gate's own clock net
+set enable_flops [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach {gate_name flop_name} $gate_enable_flops {
+    set length [string length $gate_name]
+    if {[string range $name end-[expr {$length - 1}] end] ne $gate_name} {
+      continue
+    }
+    set flop [$block findInst "[string range $name 0 end-$length]$flop_name"]
+    if {$flop eq "NULL"} {
+      error "$name has no $flop_name beside it"
+    }
+    [$flop findITerm CLK] disconnect
+    dict set enable_flops [$flop getName] $name
+  }
+}
+puts "[dict size $enable_flops] gate enable flops clocked beside their gates"
+
 # each clock gate stands at the centre of the registers that it clocks, so that its output reaches their tree over a
 # short wire, and is sized for its load: the tree's first buffers, or its registers alone where they are few
 set gates {}
@@ -222,9 +243,19 @@ for {set pass 0} {$pass < 2} {incr pass} {
 puts [format "clock balance: %d delay buffers removed, %d added at clock gates, clk_sample mean arrival %.1f ps" \
   $removed $added $mean]
 
-# each sram's gate stands beside its clock pin, fed from the net that feeds its read register's gate, so that the
-# macro is clocked with the registers around it and loads no leaf. the read register captures on the edge after a
-# read, so it has a gate of its own and never clocks the macro
+dict for {flop_name gate_name} $enable_flops {
+  set flop [$block findInst $flop_name]
+  set gate [$block findInst $gate_name]
+  [$flop findITerm CLK] connect [[$gate findITerm CLK] getNet]
+  lassign [$gate getLocation] x y
+  $flop setLocation $x $y
+  $flop setPlacementStatus PLACED
+}
+
+# each sram's gate stands beside its clock pin and is fed from the net that feeds its read register's gate, through a
+# buffer beside that gate, so that the macro is clocked with the registers around it and the leaf does not reach out
+# to the macro's pin edge. the read register captures on the edge after a read, so it has a gate of its own and
+# never clocks the macro
 proc read_register_clock {macro} {
   set counts [dict create]
   foreach iterm [$macro getITerms] {
@@ -263,7 +294,7 @@ proc read_register_clock {macro} {
   return [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
 }
 
-proc read_gate_feed {macro} {
+proc read_gate {macro} {
   set block [ord::get_db_block]
   set net [$block findNet [read_register_clock $macro]]
   for {set depth 0} {$depth < 8} {incr depth} {
@@ -277,7 +308,7 @@ proc read_gate_feed {macro} {
       break
     }
     if {[string match $::clock_gate_cells [[$driver getMaster] getName]]} {
-      return [[$driver findITerm CLK] getNet]
+      return $driver
     }
     if {[$driver findITerm A] eq "NULL"} {
       break
@@ -287,17 +318,21 @@ proc read_gate_feed {macro} {
   error "the read register of [$macro getName] is not behind a clock gate"
 }
 
+set index 0
 dict for {name gate} $macro_gates {
   set macro [$block findInst $name]
-  set feed [read_gate_feed $macro]
-  [$gate findITerm CLK] connect $feed
+  set read_gate [read_gate $macro]
+  set feed [[$read_gate findITerm CLK] getNet]
+  lassign [$read_gate getLocation] gate_x gate_y
   set box [[$macro findITerm $macro_clock_pin] getBBox]
   set side [expr {[$macro getOrient] in {R0 MX} ? -1 : 1}]
   set x [expr {([$box xMin] + [$box xMax]) / 2 + $side * 2000}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set buffer [add_clock_buffer clkbuf_macro_$index $macro_feed_buffer $feed [list [$gate findITerm CLK]] $gate_x $gate_y]
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
-  puts "$name clocked by [$gate getName] from [$feed getName]"
+  puts "$name clocked by [$gate getName] through [$buffer getName] from [$feed getName]"
+  incr index
 }
 set problems [check_macro_gates]
 if {$problems ne ""} {

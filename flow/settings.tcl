@@ -119,6 +119,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_entry_buffer BUFx12f_ASAP7_75t_L
 set macro_gate_cell ICGx5_ASAP7_75t_L
+set macro_feed_buffer BUFx8_ASAP7_75t_L
+set gate_enable_flops {idle_gate run_delayed_reg read_gate read_due_reg}
 set clock_ports {clk_sample clk_fabric}
 set clock_gate_cells ICGx*
 # a gate with more registers than a cluster drives the tree's first buffers, and with fewer the registers themselves
