@@ -6,11 +6,7 @@ read_constraints
 set_dont_use $dont_use_place
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
-# the timing-driven placer buffers every net by gain while the cells are still spread, and by default keeps those
-# buffers: over 11,000 of them, nearly a tenth of the workload power. they only steer the placement here, and repair at
-# detailed placement adds what timing needs
-global_placement -timing_driven -routability_driven -density $place_density \
-  -keep_resize_below_overflow $placement_keep_resize_overflow
+global_placement -timing_driven -routability_driven -density $place_density
 
 # chains follow the placement
 stitch_scan_chains $scan_chains_per_clock $report_dir/scan_chains.txt

@@ -107,7 +107,6 @@ set min_routing_layer M2
 set max_routing_layer M7
 set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* SDFHx4* ICGx*DC*}
 set repair_timing_at_placement 1
-set placement_keep_resize_overflow 0.0
 
 # corners
 set repair_corners {slow SS fast FF}
