@@ -132,7 +132,7 @@ if {[llength $changes] == 0} {
 
 # threshold voltage by slack, on the extracted timing
 source flow/vt_recover.tcl
-lassign [vt_recover $vt_recover_slack $setup_margin] swapped taken_back
+lassign [vt_recover $vt_recover_slack $setup_margin $hold_margin] swapped taken_back
 lappend changes "threshold voltage: $swapped cells from LVT to RVT, $taken_back of them taken back"
 report_to 9_eco_after.txt {
   report_corner_slack "routed, extracted, after the threshold-voltage recovery" $repair_corners

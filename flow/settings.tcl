@@ -165,9 +165,10 @@ set fill_cells {
 
 # final
 set eco_rounds 2
-# cells keeping this much setup slack are swapped, and swaps on paths left under the setup margin taken back: on the
-# first power run 300 ps swapped 14,570 cells for -0.85 mW, 100 ps 35,134 (1,066 taken back) for -1.85 mW
-set vt_recover_slack 100
+# cells keeping this much setup slack are swapped, and swaps on paths left under the margins taken back. on the first
+# power run's database (93.84 mW): 300 ps gave 92.99 mW, 100 ps 91.99, 60 ps 91.29 and 30 ps 91.12 (78,285 swapped,
+# 29,131 taken back, 400 s)
+set vt_recover_slack 30
 set extraction_rules $platform_dir/rcx_patterns.rules
 set stream_technology $platform_dir/KLayout/asap7.lyt
 set cell_streams [list \
