@@ -165,3 +165,39 @@ sign-off's power check on the result:
 
 The estimate of -0.8 mW for 270 ps held for 300 ps (-0.85 mW). The flow uses 100 ps. Slower cells only add to hold
 slack, and the fast-corner hold rose from +0.7 to +4.1 ps.
+
+Placement's gain buffers
+------------------------
+
+The third run (commit 91534ae) kept none of the gain buffers of timing-driven placement. It ended with 5,271
+buffers outside the clock tree, macro inputs and scan paths against the first run's 13,415, and the buffer class
+fell from 10.01 to 7.53 mW. The workload power still rose, from 93.84 to 95.06 mW:
+
+.. code-block:: text
+
+   class             first run   third run
+   logic                11.208      12.981
+   flop                  9.926      10.700
+   arithmetic            8.499       8.924
+   buffer               10.008       7.534
+   read register         1.523       1.943
+   clock buffer          4.860       5.110
+
+Without the buffers, gates and flops drove the long nets themselves: their switching and internal power rose with
+the load and the slower edges, and repair reached for larger and SLVT cells to meet timing. The estimate of -2 to
+-3 mW counted only the buffers' own power. The placer keeps its buffers again.
+
+Clock tree with the macro gates
+-------------------------------
+
+The enable flops of the read gates (16) and of the units' idle gates (13) are the only free-running flops near the
+macros and in the units. Left to the tree builder, they got leaves of their own far out on long nets: at the tree
+stage of the fourth run, 22 tree pins read up to 138 ps against the 85 ps limit, and 144 ps at global route.
+Clocking them from the read gates' nets beside the macro gates (third run) moved the problem there, since a read
+gate's net, which the builder draws among the read registers, then reached out to the macro gates at the macros'
+pin edge: 11 pins over the limit on the final layout, up to 103.7 ps at a macro gate.
+
+Each enable flop now leaves the builder's view and is clocked beside its own gate from that gate's clock net, and
+each macro gate is fed through a BUFx8 beside the read gate, so that no leaf reaches out to the pin edge. On the
+fourth run's placement the tree stage then had no pin over the limit (worst 77.2 ps), with setup +4.5 ps at SS and
+hold +8.8 ps at FF.
