@@ -16,6 +16,51 @@ the north and south edges, the filter between them, supply straps left out.
 The ECO revision's new cells lie in the chirp generator's low-density region
 (picture in the triangle ECO's run record).
 
+## Release 1.1, in progress
+
+Main is not a release: the latest release is 1.0.1 (commit b924280, below).
+Release 1.1 is to bring the base revision's workload power at SS from
+99.8 mW to 90.0 mW or less, with every other target held, and to apply the
+triangle ECO again on the new routed base. The record *Power recovery for
+release 1.1* gives the budget, each lever's estimate against its measured
+gain, and the runs. What main holds so far:
+
+- RTL, changed once after freeze for power (Trumpeter-DCR specification,
+  sections Memories, Resets and clock gating, Clock and power, RTL freeze):
+  each SRAM macro has a clock gate of its own, enabled by the signal on its
+  `ce` pin in the same cycle, the read register beside it a gate that opens
+  on the edge after a read, and the delay banks' write data is held at zero
+  toward banks that do not write. Checks in both wrappers and in the delay
+  line state the gates' intent. The locked bench passes unchanged.
+- `make formal` proves the gate checks with the real wrappers and gates at
+  T = 3, 4 and 5, for the delay banks and, with the real table access, for
+  the LO tables and coefficient banks, each proof with negative controls
+  that must fail. `make eco_formal` still proves the patched RTL with
+  `TRIANGLE` at 0 equal to the new RTL.
+- Clock tree: each macro gate (ICGx5) stands beside its macro's clock pin,
+  fed through a buffer from the net of its read register's gate; the flops
+  that only open a gate are clocked beside it; no dummy loads. The clock
+  report fails where a macro is not behind its own gate.
+- Threshold-voltage recovery at the end of the routed ECO stage
+  (`flow/vt_recover.tcl`).
+- `make power_budget` splits sign-off's per-instance power by unit and cell
+  class; `signoff/dcr_idle.toml` measures idle power with sign-off's own
+  power check on the workload run's idle stretch.
+
+Figures so far, each from a development run named in the record (estimates,
+since the SRAM views are typical-only):
+
+| Figure | Release 1.0.1 | So far | Run |
+| --- | --- | --- | --- |
+| Workload power at SS, base | 99.85 mW | 93.84 mW | first power run (commit 169c18e), whole sign-off: 28 checks passed, `record` failed as its figures changed |
+| Same, with threshold-voltage recovery | | 91.12 mW (30 ps), 91.29 mW (60 ps) | first run's database, sign-off `power` |
+| Idle power | 55.11 mW | 5.20 mW | `signoff/dcr_idle.toml --only power`, release 1.0.1 clean run and first power run |
+| Setup SS, hold FF | +10.8, +10.0 ps | +7.1, +0.7 ps (+5.0, +3.9 ps after the recovery) | first power run |
+
+Open: the 90.0 mW target is not met yet; the run with every lever on main
+has not finished; the ECO revision has not been rebuilt on the new base;
+no clean `make signoff` and no release run have been made.
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit b924280, the commit that its release runs judged.
@@ -70,8 +115,8 @@ comparing each run's figures with `runs/signoff.csv`. In that clone `make
 revision_views`, once for each revision as `make views` runs it, wrote the
 hand-off views, and `make check_views` passed on both.
 
-RTL freeze is declared at commit 89db4f8 (Trumpeter-DCR specification,
-section RTL freeze). Since then only the bench's assertion
+For releases 1.0 and 1.0.1, RTL freeze is declared at commit 89db4f8
+(Trumpeter-DCR specification, section RTL freeze). Since then only the bench's assertion
 control has changed in the frozen files, and the ECO's changes stand as
 patches in `eco/`.
 
@@ -166,6 +211,8 @@ the flow through global placement, the floorplan and scan check, and
 | `make cts`, `global_route`, `detail_route`, `eco`, `final` | clock tree, routing, fill, ECO on the routed database, extraction and GDS |
 | `make signoff` | both revisions: the base through the flow to GDS, `signoff run signoff/dcr.toml` and the own scripts, then the ECO revision, `signoff run signoff/dcr_eco.toml` and the own scripts on its files; fails if either fails (`RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` applies the release bars) |
 | `make clock_report` | skew, insertion delay and clock slew at every corner and mode |
+| `make power_budget` | sign-off's per-instance power by unit and cell class (`POWER_REPORT`, `POWER_NETLIST`) |
+| `signoff run signoff/dcr_idle.toml --only power --out build/signoff/idle` | idle power on the workload run's idle stretch |
 | `make scan_flush`, `reset_xcheck`, `vt_share` | own sign-off scripts on the final netlist and database |
 | `make own_signoff` | every own script on both revisions, each miss held against `signoff/pending` |
 | `make eco_triangle` | the triangle ECO on the base's routed database, into `build/dcr_eco/` |
