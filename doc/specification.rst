@@ -650,8 +650,8 @@ function. Sign-off's power report of release 1.0.1 gave 99.8 mW at SS on the
 workload, 48.4 mW of it in the SRAMs' clock pins, with every macro clocked on
 every edge whether accessed or not. Commit 9fad226 adds the macro and read
 gates in both SRAM wrappers, and holds the delay banks' write data at zero
-toward banks that do not write (section Memories). Commit d027584 changes
-only checks that synthesis leaves out. The function is meant to be
-unchanged, and the locked testbench passes unchanged. The RTL is frozen again
-at commit d027584. The triangle patch applies to it without fuzz, and ``make
+toward banks that do not write (section Memories). Commit d027584 names the
+gated write data and otherwise changes only checks that synthesis leaves out.
+The function is meant to be unchanged, and the locked testbench passes
+unchanged. The RTL is frozen again at commit d027584. The triangle patch applies to it without fuzz, and ``make
 eco_formal`` proves the patched RTL with ``TRIANGLE`` at 0 equal to it.

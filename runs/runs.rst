@@ -239,3 +239,23 @@ typical-only views and are estimates.
      - 0
      - 10,768 and 10,792
      - Release 1.0.1
+   * - first power run (RTL levers), whole sign-off
+     - 169c18e
+     - sign-off, 28 passed, ``record`` failed
+     - +7.1
+     - 0
+     - +0.7 FF
+     - 0
+     - 0
+     - 10,909
+     - Power recovery for release 1.1
+   * - third power run (no gain buffers kept)
+     - 91534ae
+     - final, sign-off ``power``
+     - +5.3
+     - 0
+     - +4.6 FF
+     - 0
+     - 
+     - 
+     - Power recovery for release 1.1
