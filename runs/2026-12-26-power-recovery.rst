@@ -103,8 +103,11 @@ from 55.11 mW on release 1.0.1's database to 5.20 mW.
 Two sign-off mutants survived in that run: the read gate's enable flop stuck at 1, and the reset left out of a read
 gate's enable. Both change only when the read register is clocked, and the wrappers' gate checks then compared each
 gate with its own enable flop and skipped reset cycles. The checks now take the select from the macro's pins and
-require reset and shift to hold both gates open. The bench then fails on both mutants (``read_gate_open`` fires in
-``workload``, ``triggers`` and ``restarts``, and in ``resets``, ``saturation`` and ``handshake_resets``).
+require reset and shift to hold both gates open. The bench then fails on both mutants, applied by hand
+(``read_gate_open`` fires in ``workload``, ``triggers`` and ``restarts``, and in ``resets``, ``saturation`` and
+``handshake_resets``). Sign-off's mutant check still counts both as survivors in CI at af60bb1 (28 of 30 caught,
+bar 85%): it judges the outputs, and neither mutant changes an output, since a read register is only read two edges
+after a read of its macro. They stay listed as open, with no proof yet that they are equivalent.
 
 Further levers and estimates
 ----------------------------
