@@ -204,3 +204,12 @@ Each enable flop now leaves the builder's view and is clocked beside its own gat
 each macro gate is fed through a BUFx8 beside the read gate, so that no leaf reaches out to the pin edge. On the
 fourth run's placement the tree stage then had no pin over the limit (worst 77.2 ps), with setup +4.5 ps at SS and
 hold +8.8 ps at FF.
+
+Triangle ECO on the new base (trial)
+------------------------------------
+
+``make eco_triangle`` ran on the first power run's routed base (commit 169c18e) with the ECO stage unchanged: 211
+instances added (205 cells of the patch with its two flops, 6 of repair), none moved or removed, none outside the
+chirp region. Setup +7.1 ps at SS and hold +0.8 ps at FF on the extracted ECO database. Sign-off's ``frozen`` check
+passed (6 of 6, the two new flops excepted from the clock tree). The ECO revision of release 1.1 is still to be
+built on the final base.

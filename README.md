@@ -57,8 +57,10 @@ since the SRAM views are typical-only):
 | Idle power | 55.11 mW | 5.20 mW | `signoff/dcr_idle.toml --only power`, release 1.0.1 clean run and first power run |
 | Setup SS, hold FF | +10.8, +10.0 ps | +7.1, +0.7 ps (+5.0, +3.9 ps after the recovery) | first power run |
 
-Open: the 90.0 mW target is not met yet; the ECO revision has not been
-rebuilt on the new base; no clean `make signoff` and no release run have
+A trial of `make eco_triangle` on the first power run's base added 211
+instances, moved none and left none outside the chirp region, and sign-off's
+`frozen` check passed on it. Open: the 90.0 mW target is not met yet; the
+ECO revision has not been built on the final base; no clean `make signoff` and no release run have
 been made. Two new sign-off mutants survive (28 of 30 caught, bar 85%): the
 read gate's enable flop stuck at 1, and the reset left out of a read gate's
 enable. Each changes only when a read register is clocked, which no output
