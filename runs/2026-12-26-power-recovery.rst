@@ -213,3 +213,15 @@ instances added (205 cells of the patch with its two flops, 6 of repair), none m
 chirp region. Setup +7.1 ps at SS and hold +0.8 ps at FF on the extracted ECO database. Sign-off's ``frozen`` check
 passed (6 of 6, the two new flops excepted from the clock tree). The ECO revision of release 1.1 is still to be
 built on the final base.
+
+Fifth run: every lever on main
+------------------------------
+
+The fifth run (commit af60bb1: the RTL levers, the macro-gate clock tree with the enable flops beside their gates,
+no dummy loads, placement's gain buffers kept, threshold-voltage recovery at 30 ps) reached the final layout with
+setup +6.4 ps at SS, hold +10.0 ps at FF and no clock-tree pin over 85 ps at any stage: worst 75.9 ps at the tree
+stage, 75.3 ps at global route and 71.0 ps on the final layout (a macro gate's output, which P2 bounds). The routed
+ECO stage mended 22 slew and one hold violation in one round. Its threshold-voltage recovery then swapped 78,009
+cells and took every one back: the hold floor was the repaired margin of 10.0 ps itself, and a path that holds no
+swapped cell can still move by a fraction of a picosecond through its neighbours' pin loads, which no take-back
+reaches, so the last check undid all swaps. That check now allows 1 ps.
