@@ -224,4 +224,6 @@ stage, 75.3 ps at global route and 71.0 ps on the final layout (a macro gate's o
 ECO stage mended 22 slew and one hold violation in one round. Its threshold-voltage recovery then swapped 78,009
 cells and took every one back: the hold floor was the repaired margin of 10.0 ps itself, and a path that holds no
 swapped cell can still move by a fraction of a picosecond through its neighbours' pin loads, which no take-back
-reaches, so the last check undid all swaps. That check now allows 1 ps.
+reaches, so the last check undid all swaps. That check now allows 1 ps. Sign-off's power on the fifth run's final
+database, without the swaps, was 93.41 mW (the first run's 93.84 mW less the dummy loads and the tree changes); the
+recovery had given 2.7 mW on the first run's database.

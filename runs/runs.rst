@@ -259,3 +259,13 @@ typical-only views and are estimates.
      - 
      - 
      - Power recovery for release 1.1
+   * - fifth power run (every lever on main)
+     - af60bb1
+     - final, sign-off ``power``
+     - +6.4
+     - 0
+     - +10.0 FF
+     - 0
+     - 
+     - 
+     - Power recovery for release 1.1

@@ -56,6 +56,8 @@ since the SRAM views are typical-only):
 | Same, with threshold-voltage recovery | | 91.12 mW (30 ps), 91.29 mW (60 ps) | first run's database, sign-off `power` |
 | Idle power | 55.11 mW | 5.20 mW | `signoff/dcr_idle.toml --only power`, release 1.0.1 clean run and first power run |
 | Setup SS, hold FF | +10.8, +10.0 ps | +7.1, +0.7 ps (+5.0, +3.9 ps after the recovery) | first power run |
+| Workload power at SS, every lever on main | | 93.41 mW, the recovery's swaps all undone by its last check (fixed since) | fifth power run (commit af60bb1), sign-off `power` |
+| Setup SS, hold FF, clock-path slew | +10.8, +10.0, 77.6 ps | +6.4, +10.0, 71.0 ps | fifth power run, flow reports |
 
 A trial of `make eco_triangle` on the first power run's base added 211
 instances, moved none and left none outside the chirp region, and sign-off's
