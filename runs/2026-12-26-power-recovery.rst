@@ -226,4 +226,6 @@ cells and took every one back: the hold floor was the repaired margin of 10.0 ps
 swapped cell can still move by a fraction of a picosecond through its neighbours' pin loads, which no take-back
 reaches, so the last check undid all swaps. That check now allows 1 ps. Sign-off's power on the fifth run's final
 database, without the swaps, was 93.41 mW (the first run's 93.84 mW less the dummy loads and the tree changes); the
-recovery had given 2.7 mW on the first run's database.
+recovery had given 2.7 mW on the first run's database. With the 1 ps allowance, the recovery on the fifth run's final
+database swapped 78,009 cells, took 28,579 back and kept every other swap (358 s), leaving setup +5.1 ps at SS and
+hold +10.0 ps at FF. Its power has not been measured yet.
