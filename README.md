@@ -58,6 +58,7 @@ since the SRAM views are typical-only):
 | Setup SS, hold FF | +10.8, +10.0 ps | +7.1, +0.7 ps (+5.0, +3.9 ps after the recovery) | first power run |
 | Workload power at SS, every lever on main | | 93.41 mW, the recovery's swaps all undone by its last check (fixed since) | fifth power run (commit af60bb1), sign-off `power` |
 | Setup SS, hold FF, clock-path slew | +10.8, +10.0, 77.6 ps | +6.4, +10.0, 71.0 ps | fifth power run, flow reports |
+| Same database with the fixed recovery | | 90.68 mW; setup +5.1 ps, hold +10.0 ps | fifth run's final database, recovery run alone, sign-off `power` |
 
 A trial of `make eco_triangle` on the first power run's base added 211
 instances, moved none and left none outside the chirp region, and sign-off's
