@@ -174,9 +174,11 @@ FIRST_RECURSION := 5dbbe0e
 
 # negative controls of the bank and table proofs, each task with the check that its broken copy must fail
 BANK_CONTROLS := late_gate:macro_gate_open early_read:read_gate_open resting_write:resting_banks_closed \
-  double_write:single_access double_select:single_bank
+  double_write:single_access double_select:single_bank \
+  read_no_reset:read_gate_open
 TABLE_CONTROLS := late_table_gate:table_ram.macro_gate_open late_coef_gate:coef_served \
-  early_read:table_ram.read_gate_open lost_write:table_served lost_merge:coef_served
+  early_read:table_ram.read_gate_open lost_write:table_served lost_merge:coef_served \
+  read_due_stuck:table_ram.read_gate_open
 
 formal:
 	cd formal && sby -f -j 2 --prefix ../build/formal/bank_access bank_access.sby
