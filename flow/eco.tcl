@@ -132,8 +132,9 @@ if {[llength $changes] == 0} {
 
 # threshold voltage by slack, on the extracted timing
 source flow/vt_recover.tcl
-lassign [vt_recover $vt_recover_slack $setup_margin $hold_margin] swapped taken_back
-lappend changes "threshold voltage: $swapped cells from LVT to RVT, $taken_back of them taken back"
+lassign [vt_recover $vt_recover_slack $setup_margin $hold_margin $vt_greedy_limit] swapped taken_back tried kept
+lappend changes "threshold voltage: $swapped cells one step up, $taken_back of them taken back; one at a time\
+  $tried tried, $kept kept"
 report_to 9_eco_after.txt {
   report_corner_slack "routed, extracted, after the threshold-voltage recovery" $repair_corners
   puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"

@@ -229,3 +229,44 @@ database, without the swaps, was 93.41 mW (the first run's 93.84 mW less the dum
 recovery had given 2.7 mW on the first run's database. With the 1 ps allowance, the recovery on the fifth run's final
 database swapped 78,009 cells, took 28,579 back and kept every other swap (358 s), leaving setup +5.1 ps at SS and
 hold +10.0 ps at FF. Sign-off's power on that database: 90.68 mW, still 0.68 mW above the target.
+
+Second threshold-voltage pass, one cell at a time
+-------------------------------------------------
+
+The first pass leaves every cell under 30 ps of setup slack at its flavor: on the fifth run's final database, after
+the first pass, 2,993 SLVT logic cells (1.21 mW internal, 0.20 mW leakage), 555 SLVT flops (1.34 mW, 0.10 mW),
+28,948 LVT logic cells (8.90 mW, 0.28 mW) and 1,768 LVT flops (2.88 mW, 0.05 mW), by sign-off's per-instance power
+of that database. A second pass tries them one at a time, SLVT first, each flavor by descending slack, and keeps a
+swap only where the swapped cell's own outputs and D input still meet the setup margin (5 ps) and the hold floor at
+once, by the incremental timing. Estimate before the trials, with the first pass's share of kept swaps (about half):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Basis
+     - Estimate
+   * - SLVT logic and flops to LVT
+     - 2.54 mW internal, 25% saved, half kept; 0.29 mW leakage, 70% saved, half kept
+     - -0.45 mW
+   * - LVT logic, the 10,000 with most slack, to RVT
+     - a third of 8.90 mW internal, 7% saved; a third of 0.28 mW leakage, 77% saved; most kept
+     - -0.23 mW
+   * - LVT flops to RVT
+     - 2.88 mW internal, 7% saved, half kept
+     - -0.1 mW
+
+Two trials on the fifth run's final database after the first pass (90.68 mW), judged with sign-off's power check:
+
+- SLVT cells alone, flops included: 1,799 of 3,237 kept (600 s), setup +5.0 ps at SS and hold +10.0 ps at FF after a
+  full timing update; 90.23 mW (-0.45 mW).
+- Then the 5,000 LVT cells with most slack, flops included: all kept; 89.93 mW (-0.30 mW), but hold at FF fell to
+  +7.4 ps and setup at SS to +4.3 ps, though each kept swap had met both margins at its own pins. The failing paths
+  were not traced. The likely cause: a flop's clock pin loads its leaf net, so a flop's swap moves the clock of
+  every flop on that leaf, which a check at the flop's own pins does not see. A flop's swap is now kept only where
+  every cell on its clock net meets both margins.
+
+Two more faults were found in these trials. OpenSTA's incremental worst slack went stale over thousands of single
+swaps (it read -1,249 ps at SS where a full update and the path report both read +5.0 ps), while each pin's slack
+stayed exact; the pass now updates the timing in full before and after, and searches the paths under a margin once
+more. And a margin missed after the second pass now takes back that pass alone before the first pass's swaps.
