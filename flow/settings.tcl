@@ -169,10 +169,10 @@ set eco_rounds 2
 # power run's database (93.84 mW): 300 ps gave 92.99 mW, 100 ps 91.99, 60 ps 91.29 and 30 ps 91.12 (78,285 swapped,
 # 29,131 taken back, 400 s)
 set vt_recover_slack 30
-# then at most this many cells of each flavor, SLVT and then LVT, are tried one at a time, most slack first. on the
-# fifth power run's final database (90.68 mW after the first pass) the SLVT cells alone, flops included, gave
-# 90.23 mW (1,799 of 3,237 kept, 600 s)
-set vt_greedy_limit 10000
+# then at most this many cells of each flavor but flops, SLVT and then LVT, are tried one at a time, most slack
+# first. on the fifth power run's final database (90.68 mW after the first pass), 10,000 a flavor kept 9,725 of
+# 12,719 (1,515 s): 89.94 mW. this limit tries them all, for about 40 minutes more
+set vt_greedy_limit 30000
 set extraction_rules $platform_dir/rcx_patterns.rules
 set stream_technology $platform_dir/KLayout/asap7.lyt
 set cell_streams [list \

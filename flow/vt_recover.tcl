@@ -97,11 +97,11 @@ proc vt_recover {threshold margin hold_margin greedy_limit} {
 
   set taken_back [vt_take_back swapped $margin $hold_floor]
 
-  # second pass, one cell at a time: SLVT first, whose step saves most, then LVT, each by descending slack. a flop's
-  # clock pin loads its leaf, so its swap moves the clock of every flop beside it: a flop's swap is kept only where
-  # every cell on its clock net still meets both margins. the incremental worst slack can go stale over many single
-  # swaps, while each pin's slack stays exact, so the timing is brought up to date in full before and after, and the
-  # paths under a margin are searched once more
+  # second pass, one cell at a time: SLVT first, whose step saves most, then LVT, each by descending slack. flops
+  # stay out of it: a flop's clock pin loads its leaf, so its swap moves the clock of every flop beside it, which a
+  # check at its own pins does not see. the incremental worst slack can go stale over many single swaps, while each
+  # pin's slack stays exact, so the timing is brought up to date in full before and after, and the paths under a
+  # margin are searched once more
   set greedy_kept 0
   set greedy_tried 0
   set greedy_swaps [dict create]
@@ -111,7 +111,7 @@ proc vt_recover {threshold margin hold_margin greedy_limit} {
       set candidates {}
       foreach inst [sta::network_leaf_instances] {
         set twin [vt_twin $inst $flavor]
-        if {$twin eq "NULL"} {
+        if {$twin eq "NULL" || [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [$twin getName]]} {
           continue
         }
         set worst [lindex [vt_pin_slacks $inst] 0]
@@ -123,20 +123,9 @@ proc vt_recover {threshold margin hold_margin greedy_limit} {
         lassign $entry worst inst twin
         set db_inst [sta::sta_to_db_inst $inst]
         set master [$db_inst getMaster]
-        set checked [list $inst]
-        set clock_pin [get_pins -quiet -of_objects $inst -filter "lib_pin_name==CLK"]
-        if {[llength $clock_pin] > 0} {
-          set checked [get_cells -quiet -of_objects [get_nets -quiet -of_objects $clock_pin]]
-        }
         $db_inst swapMaster $twin
         incr greedy_tried
-        set setup 1e30
-        set hold 1e30
-        foreach cell $checked {
-          lassign [vt_pin_slacks $cell] cell_setup cell_hold
-          set setup [expr {min($setup, $cell_setup)}]
-          set hold [expr {min($hold, $cell_hold)}]
-        }
+        lassign [vt_pin_slacks $inst] setup hold
         if {$setup < $margin || $hold < $hold_floor} {
           $db_inst swapMaster $master
         } else {

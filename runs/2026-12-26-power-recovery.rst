@@ -263,8 +263,13 @@ Two trials on the fifth run's final database after the first pass (90.68 mW), ju
 - Then the 5,000 LVT cells with most slack, flops included: all kept; 89.93 mW (-0.30 mW), but hold at FF fell to
   +7.4 ps and setup at SS to +4.3 ps, though each kept swap had met both margins at its own pins. The failing paths
   were not traced. The likely cause: a flop's clock pin loads its leaf net, so a flop's swap moves the clock of
-  every flop on that leaf, which a check at the flop's own pins does not see. A flop's swap is now kept only where
-  every cell on its clock net meets both margins.
+  every flop on that leaf, which a check at the flop's own pins does not see. Flops are left out of the second
+  pass. (A version that checks every cell on a flop's clock net was written but not judged in time for the clean
+  run, and is not on main.)
+- Flops left out, at most 10,000 cells a flavor: 2,719 SLVT and 10,000 LVT logic cells tried, 9,725 kept, 22 taken
+  back by the path search (1,515 s); setup +5.0 ps at SS and hold +9.9 ps at FF after a full update; 89.94 mW
+  (-0.75 mW, against the estimate of -0.48 mW for these cells). The flow tries every candidate (limit 30,000),
+  since the 90.0 mW target leaves little margin on a layout that the clean run builds anew.
 
 Two more faults were found in these trials. OpenSTA's incremental worst slack went stale over thousands of single
 swaps (it read -1,249 ps at SS where a full update and the path report both read +5.0 ps), while each pin's slack
