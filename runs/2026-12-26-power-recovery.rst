@@ -264,12 +264,15 @@ Two trials on the fifth run's final database after the first pass (90.68 mW), ju
   +7.4 ps and setup at SS to +4.3 ps, though each kept swap had met both margins at its own pins. The failing paths
   were not traced. The likely cause: a flop's clock pin loads its leaf net, so a flop's swap moves the clock of
   every flop on that leaf, which a check at the flop's own pins does not see. Flops are left out of the second
-  pass. (A version that checks every cell on a flop's clock net was written but not judged in time for the clean
-  run, and is not on main.)
+  pass on main.
 - Flops left out, at most 10,000 cells a flavor: 2,719 SLVT and 10,000 LVT logic cells tried, 9,725 kept, 22 taken
   back by the path search (1,515 s); setup +5.0 ps at SS and hold +9.9 ps at FF after a full update; 89.94 mW
   (-0.75 mW, against the estimate of -0.48 mW for these cells). The flow tries every candidate (limit 30,000),
   since the 90.0 mW target leaves little margin on a layout that the clean run builds anew.
+- A version that keeps a flop's swap only where every cell on the flop's clock net meets both margins, at most
+  10,000 a flavor: 13,237 tried, 9,847 kept, 34 taken back (3,192 s); setup +5.0 ps at SS, hold +10.0 ps at FF;
+  89.75 mW, 0.19 mW below the version without flops. It was judged only after the clean run had started its routed
+  ECO stage with the version without flops, so it is not on main; it stands as the next lever.
 
 Two more faults were found in these trials. OpenSTA's incremental worst slack went stale over thousands of single
 swaps (it read -1,249 ps at SS where a full update and the path report both read +5.0 ps), while each pin's slack
