@@ -16,7 +16,7 @@ SHELL := /bin/bash
 # the README's test command
 .PHONY: ci ci_model ci_function ci_eco ci_flow formal formal_induction lo_low_bit eco_trial eco_rtl eco_formal eco_region eco_tb
 .PHONY: all synth scan floorplan pdn global_place detail_place place check_floorplan core_size times clean FORCE
-.PHONY: cts global_route detail_route route eco final gds clock_report
+.PHONY: cts global_route detail_route route eco mend final gds clock_report
 
 ifneq ($(wildcard design.json),)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -41,8 +41,9 @@ INPUTS_7_cts := flow/cts.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl f
 INPUTS_8_global_route := flow/global_route.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl $(SDC_FILES) $(BUILD)/7_cts.odb
 INPUTS_9_detail_route := flow/detail_route.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl $(SDC_FILES) $(BUILD)/8_global_route.odb
 INPUTS_9_eco := flow/eco.tcl flow/vt_recover.tcl flow/extract.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl $(SDC_FILES) $(BUILD)/9_detail_route.odb
+INPUTS_9_mend := flow/mend.tcl flow/extract.tcl flow/corners.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl $(SDC_FILES) $(BUILD)/9_eco.odb
 INPUTS_10_final := flow/final.tcl flow/stream.py flow/shrink_image.py flow/corners.tcl flow/liberty.tcl flow/common.tcl flow/clock_slew.tcl $(SDC_FILES) \
-  $(BUILD)/9_eco.odb
+  $(BUILD)/9_mend.odb
 
 SETTINGS_1_synth := paths,libraries,synthesis
 SETTINGS_2_scan := paths,libraries,scan
@@ -54,6 +55,7 @@ SETTINGS_7_cts := paths,libraries,timing,placement,corners,clock_tree
 SETTINGS_8_global_route := paths,libraries,timing,placement,corners,clock_tree,global_route
 SETTINGS_9_detail_route := paths,libraries,timing,placement,corners,clock_tree,detail_route
 SETTINGS_9_eco := paths,libraries,timing,placement,corners,clock_tree,global_route,detail_route,final
+SETTINGS_9_mend := paths,libraries,timing,corners,clock_tree,final
 SETTINGS_10_final := paths,libraries,timing,corners,clock_tree,final
 
 VALUES_2_scan := threads=$(THREADS)
@@ -65,6 +67,7 @@ VALUES_7_cts := threads=$(THREADS)
 VALUES_8_global_route := threads=$(THREADS)
 VALUES_9_detail_route := threads=$(THREADS)
 VALUES_9_eco := threads=$(THREADS)
+VALUES_9_mend := threads=$(THREADS)
 VALUES_10_final := threads=$(THREADS)
 
 all: detail_place
@@ -79,6 +82,7 @@ cts: $(BUILD)/7_cts.odb
 global_route: $(BUILD)/8_global_route.odb
 detail_route route: $(BUILD)/9_detail_route.odb
 eco: $(BUILD)/9_eco.odb
+mend: $(BUILD)/9_mend.odb
 final gds: $(BUILD)/final.gds
 
 $(BUILD)/%.hash: $$(INPUTS_$$*) FORCE
@@ -121,6 +125,9 @@ $(BUILD)/9_detail_route.odb: $(BUILD)/9_detail_route.hash
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.hash
 	$(call run_stage,9_eco,$(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/9_mend.odb: $(BUILD)/9_mend.hash
+	$(call run_stage,9_mend,$(OPENROAD) flow/mend.tcl)
 
 $(BUILD)/final.gds: $(BUILD)/10_final.hash
 	$(call run_stage,10_final,$(OPENROAD) flow/final.tcl)

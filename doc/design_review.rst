@@ -213,11 +213,14 @@ requirements, the plan and the released project. Findings P1 to P5 follow.
      - medium
      - The release 1.0.1 power is split by unit and cell class first, and
        every lever gets an estimate. The split showed 11,040 buffers kept
-       from timing-driven global placement (9.6 mW), which are no longer
-       kept, and the delay banks' write data is held at zero toward banks
-       that do not write.
+       from timing-driven global placement (9.6 mW); a run without them
+       drew 1.2 mW more, so they stay. The delay banks' write data is held
+       at zero toward banks that do not write, and the routed ECO stage
+       raises cells' threshold voltage where slack allows, in two passes.
      - Power budget and lever estimates in the runs record Power recovery
-       for release 1.1; each run's power by class.
+       for release 1.1, each lever's measured gain beside its estimate;
+       each run's power by class; the release 1.1 clean run's sign-off
+       ``power``.
    * - P5
      - Idle power was planned from a power computation of the project's
        own.

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 
-open_corner_stage $build_dir/9_eco.odb $report_corners
+open_corner_stage $build_dir/9_mend.odb $report_corners
 
 # database and def first: extraction drops the router's patches
 write_db $build_dir/final.odb
