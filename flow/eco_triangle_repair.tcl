@@ -66,6 +66,42 @@ proc hold_base {held} {
   }
 }
 
+# The base's threshold-voltage recovery left many base cells slower, with setup slack down to the margin, and the
+# patch lengthens some of their paths. A base cell on a path under the setup margin goes one threshold voltage down
+# (RVT to LVT, LVT to SLVT), a twin with the same footprint and pins, so it neither moves nor needs new wiring; flops,
+# clock gates and ties stay as they are. Returns each swapped cell's name and its master before.
+proc vt_give_back {margin} {
+  set db [ord::get_db]
+  set given [dict create]
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set cells [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 4 -slack_max $margin] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![catch {sta::sta_to_db_inst [$pin instance]} inst] && $inst ne "NULL"
+            && [$inst getPlacementStatus] eq "LOCKED"} {
+          dict set cells [$inst getName] $inst
+        }
+      }
+    }
+    set swapped 0
+    dict for {name inst} $cells {
+      set master [[$inst getMaster] getName]
+      if {[dict exists $given $name] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavor]
+          || [regexp {^(DFF|SDF|DHL|DLL|ASYNC|ICG|TIE)} $master]} {
+        continue
+      }
+      dict set given $name $master
+      $inst swapMaster [$db findMaster $stem[dict get {R L L SL} $flavor]]
+      incr swapped
+    }
+    if {$swapped == 0} {
+      break
+    }
+  }
+  return $given
+}
+
 proc net_driver {net} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
@@ -102,13 +138,15 @@ if {[violations $repair_corners] > 0} {
   hold_clock_tree
   hold_base 1
   repair_design
+  set given [vt_give_back $setup_margin]
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
   hold_base 0
   set restored 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict get $placed_before $name] ne [$inst getMaster]} {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict get $placed_before $name] ne [$inst getMaster]
+        && ![dict exists $given $name]} {
       $inst swapMaster [dict get $placed_before $name]
       incr restored
     }
@@ -166,7 +204,9 @@ if {[violations $repair_corners] > 0} {
       incr resized
     }
   }
-  lappend changes "instances added $added, resized $resized, base cells given back their size $restored, nets rerouted [llength $changed]"
+  lappend changes "instances added $added, resized $resized, base cells given back their size $restored, base cells\
+    one threshold voltage down [dict size $given], nets rerouted [llength $changed]"
+  write_file $report_dir/eco_${round}_vt.txt [join [lmap {name master} $given {list $name $master}] \n]\n
   write_file $report_dir/eco_${round}_nets.txt "[join $changed \n]\n"
   global_route -end_incremental -congestion_report_file $report_dir/eco_${round}_congestion.rpt
   repair_antennas -iterations $antenna_iterations
