@@ -67,9 +67,10 @@ proc hold_base {held} {
 }
 
 # The base's threshold-voltage recovery left many base cells slower, with setup slack down to the margin, and the
-# patch lengthens some of their paths. A base cell on a path under the setup margin goes one threshold voltage down
-# (RVT to LVT, LVT to SLVT), a twin with the same footprint and pins, so it neither moves nor needs new wiring; flops,
-# clock gates and ties stay as they are. Returns each swapped cell's name and its master before.
+# patch lengthens some of their paths. A base cell on a path still under the setup margin after repair goes one
+# threshold voltage down (RVT to LVT, LVT to SLVT), a twin with the same footprint and pins, so it neither moves nor
+# needs new wiring; flops, clock gates and ties stay as they are. Returns each swapped cell's name and its master
+# before.
 proc vt_give_back {margin} {
   set db [ord::get_db]
   set given [dict create]
@@ -92,7 +93,11 @@ proc vt_give_back {margin} {
         continue
       }
       dict set given $name $master
+      # repair holds base cells as do-not-touch, which odb also applies to a swap
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $inst swapMaster [$db findMaster $stem[dict get {R L L SL} $flavor]]
+      $inst setDoNotTouch $held
       incr swapped
     }
     if {$swapped == 0} {
@@ -138,8 +143,8 @@ if {[violations $repair_corners] > 0} {
   hold_clock_tree
   hold_base 1
   repair_design
-  set given [vt_give_back $setup_margin]
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap
+  set given [vt_give_back $setup_margin]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
   hold_base 0
   set restored 0
