@@ -71,9 +71,8 @@ proc hold_base {held} {
 # threshold voltage down (RVT to LVT, LVT to SLVT), a twin with the same footprint and pins, so it neither moves nor
 # needs new wiring; flops, clock gates and ties stay as they are. Returns each swapped cell's name and its master
 # before.
-proc vt_give_back {margin} {
+proc vt_give_back {margin given} {
   set db [ord::get_db]
-  set given [dict create]
   for {set pass 0} {$pass < 20} {incr pass} {
     set cells [dict create]
     foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 4 -slack_max $margin] {
@@ -131,6 +130,18 @@ report_to eco_${round}_before.txt {
 }
 
 set changes {}
+# on the extracted timing, once no pin is over a slew or capacitance limit, the base cells on the paths under the
+# setup margin go one threshold voltage down first, since repair can change only the patch's own cells
+set given [dict create]
+if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+    && [sta::worst_slack -max] < $setup_margin} {
+  set given [vt_give_back $setup_margin $given]
+  sta::find_timing -full_update
+  lappend changes "base cells one threshold voltage down on the extracted timing: [dict size $given]"
+  report_to eco_${round}_given.txt {
+    report_corner_slack "[file tail $from], base cells one threshold voltage down" $repair_corners
+  }
+}
 if {[violations $repair_corners] > 0} {
   remove_fillers
   set before [net_signatures]
@@ -143,8 +154,12 @@ if {[violations $repair_corners] > 0} {
   hold_clock_tree
   hold_base 1
   repair_design
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap
-  set given [vt_give_back $setup_margin]
+  # repair_timing has stopped here with RSZ-0074 on a base net whose global route it could not rebuild; the round
+  # goes on without it, says so, and the extracted timing after the round shows what is left
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap} message]} {
+    lappend changes "setup repair stopped: $message"
+  }
+  set given [vt_give_back $setup_margin $given]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
   hold_base 0
   set restored 0
@@ -211,7 +226,6 @@ if {[violations $repair_corners] > 0} {
   }
   lappend changes "instances added $added, resized $resized, base cells given back their size $restored, base cells\
     one threshold voltage down [dict size $given], nets rerouted [llength $changed]"
-  write_file $report_dir/eco_${round}_vt.txt [join [lmap {name master} $given {list $name $master}] \n]\n
   write_file $report_dir/eco_${round}_nets.txt "[join $changed \n]\n"
   global_route -end_incremental -congestion_report_file $report_dir/eco_${round}_congestion.rpt
   repair_antennas -iterations $antenna_iterations
@@ -224,6 +238,7 @@ if {[violations $repair_corners] > 0} {
 if {[llength $changes] == 0} {
   lappend changes "no violations after extraction; the patch passes unchanged"
 }
+write_file $report_dir/eco_${round}_vt.txt [join [lmap {name master} $given {list $name $master}] \n]\n
 write_file $report_dir/eco_${round}.txt "[join $changes \n]\n"
 
 # database and def first: extraction drops the router's patches
