@@ -179,9 +179,10 @@ requirements, the plan and the released project. Findings P1 to P5 follow.
        gate of its own. The clock report fails where a macro's clock pin is
        not driven through its own gate, or where that gate is fed from a
        gated clock.
-     - Clock-tree stage of the power runs (16 macros, each behind its
-       ICGx5); clock report in every mode and corner (it failed on release
-       1.0.1's database, 16 macros on BUFx8); bench on the final netlist
+     - Clock-tree stage of the power runs and the release 1.1 run (16
+       macros, each behind its ICGx5); clock report in every mode and corner
+       on both revisions of the release 1.1 run (it failed on release
+       1.0.1's database, 16 macros on BUFx8); bench on the final netlists
        (sign-off ``gatesim``).
    * - P2
      - Sized as the flow sizes gates, a macro gate would be an ICGx2, about
@@ -190,9 +191,9 @@ requirements, the plan and the released project. Findings P1 to P5 follow.
      - high
      - The macro gate is an ICGx5. Clock-path slew is read again at global
        route and on the final layout.
-     - Clock report (every tree pin, every mode and corner); global-route
-       clock report of the power runs; sign-off ``clocks`` and
-       ``electrical``.
+     - Clock report (every tree pin, every mode and corner; worst 71.0 ps
+       at SS, a macro gate, in the release 1.1 run); global-route clock
+       report of the power runs; sign-off ``clocks`` and ``electrical``.
    * - P3
      - The LO tables' and coefficient banks' select is ``CTRL.RUN`` or the
        register port's one-cycle pulse, so a gate enabled by a registered
@@ -228,4 +229,4 @@ requirements, the plan and the released project. Findings P1 to P5 follow.
      - Idle power is sign-off's power check in a second configuration,
        windowed on the workload run's idle stretch.
      - ``signoff/dcr_idle.toml`` with ``--only power`` on the final
-       netlist (55.1 mW on release 1.0.1's database).
+       database: 55.1 mW on release 1.0.1's, 4.1 mW on release 1.1's.

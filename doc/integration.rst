@@ -16,6 +16,87 @@ from its database. The ECO revision's figures are given in section ECO
 revision, with their own source. Timing is in ps at the corners SS (0.63 V,
 100 C), TT and FF.
 
+Release 1.1
+-----------
+
+Release 1.1 lowers the block's power and keeps its pins, outline, macros,
+modes and constraints. Its layout, clock tree, scan chains and views are new,
+so the figures that an integrator reads from them are given here, from the
+release 1.1 run (record Power recovery for release 1.1, section Release 1.1
+run). Every other section of this document keeps the figures of the releases
+before it, and for release 1.1 the views' own files are the source: their
+models, written SDC (with its reference registers) and parasitics.
+
+* Each SRAM macro and the read register beside it have clock gates of their
+  own, opened only in the cycles that access the macro. The gates' test
+  enable is ``scan_en``, so every macro and read register is clocked in
+  every shift cycle, as before.
+* Power at SS on the workload: 89.8 mW (44.96 mW in the SRAMs); idle, with
+  both clocks running and ``CTRL.RUN`` clear: 4.1 mW. Static IR drop at SS:
+  VDD 1.19%, VSS 1.07%. All are estimates on the SRAMs' typical-only views.
+
+.. list-table:: Sign-off slack (ps), release 1.1 base
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +5.0
+     - +123.8
+     - +164.5
+     - +25.3
+     - +15.0
+     - +10.0
+   * - shift, capture
+     - +5,055
+     - +5,321
+     - +5,461
+     - +25.3
+     - +15.0
+     - +10.0
+
+.. list-table:: Scan chains, release 1.1 base (``scan_chains.txt``)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Output
+   * - 0, 1, 3, 5, 7, 9, 11, 13
+     - ``clk_sample``
+     - 389 each
+     - inverted
+   * - 2, 4, 6, 8, 10, 12, 14
+     - ``clk_sample``
+     - 390 each
+     - not inverted
+   * - 15
+     - ``clk_fabric``
+     - 96
+     - not inverted
+
+The chains hold 5,938 flops; a full load at 10 ns takes 390 shift cycles
+(3.90 us). In the ECO revision chains 3 and 5 take one new flop
+each and hold 390 flops, so they no longer invert; the chains hold 5,940
+flops and the load time stays the same (the ECO revision's chain report).
+
+``clk_sample`` insertion in func mode (own clock report): mean 314.9 ps at SS,
+235.9 at TT and 191.0 at FF. The earliest registers (151.8 ps at SS) are the
+enable flops of the SRAM and idle gates, clocked beside their gates ahead of
+the gated branches. Port registers lie within 14.5 ps of the mean arrival at
+SS (sign-off ``clocks``, limit 44 ps). The written SDC of the release 1.1
+base takes ``lane[3].lo/cos_low_product[12]_reg/CLK`` as the reference pin of
+``clk_sample`` (mean arrival 314.9 ps at SS) and ``ahb_slave/hrdata[21]_reg/CLK``
+as that of ``clk_fabric`` (122.5 ps). ``make revision_views`` wrote the base's
+views from the release 1.1 run's database and ``make check_revision_views``
+passed on them. The same was done for the ECO revision's views, and the check
+passed on them against the patched RTL.
+
 Views
 -----
 

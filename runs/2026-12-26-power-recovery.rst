@@ -278,3 +278,241 @@ Two more faults were found in these trials. OpenSTA's incremental worst slack we
 swaps (it read -1,249 ps at SS where a full update and the path report both read +5.0 ps), while each pin's slack
 stayed exact; the pass now updates the timing in full before and after, and searches the paths under a margin once
 more. And a margin missed after the second pass now takes back that pass alone before the first pass's swaps.
+
+Slew mend after the recovery
+----------------------------
+
+The first sign-off of the release run's base (below) failed ``electrical`` on three pins at SS, in every mode:
+
+.. code-block:: text
+
+   output30344/A                         320.00  346.49  -26.49 (VIOLATED)
+   delay_line/_6407_/A                   320.00  342.11  -22.11 (VIOLATED)
+   delay_line/bank[8].memory.read_due_reg/QN  320.00  341.95  -21.95 (VIOLATED)
+
+All three sit on the output net of one flop, the read-gate enable flop of delay bank 8, which the first recovery pass
+had swapped from LVT to RVT: its slower edge took the long net over the limit. The recovery judges setup and hold,
+not transitions. A stage of its own after the routed ECO stage (``flow/mend.tcl``, ``make mend``) now takes each
+driver of a pin over the limit one threshold voltage down, to a twin with the same footprint, until no pin is over,
+and stops if a driver has no faster twin or a margin is lost. On the release run's database it swapped that one flop
+back to LVT: 0 pins over, setup +5.0 ps at SS and hold +10.0 ps at FF before and after (172 s). Sign-off's power
+moved from 89.757 to 89.758 mW. Its error paths (no faster twin, a report line not read) have not been exercised.
+
+Release 1.1 run
+---------------
+
+A clean clone at commit 238ab3a with no ``build/`` ran ``make signoff THREADS=8 RECORD=1`` on cores 0 to 7. While the
+base's detailed route ran, the clone was pulled to commit 2e81135 (the second recovery pass); no input of stages 1
+to 9_detail_route differs between the two commits, so the routed ECO stage and every later stage ran at 2e81135.
+The base's sign-off then failed ``electrical`` (27 passed, above), with 89.757 mW, and the run was stopped during the
+base's own scripts. The clone was pulled to commit bb489f7 (the slew mend) and ``make signoff THREADS=8 RECORD=1`` was
+run again in it: it reran the mend stage and every later stage, base and ECO revision, and none before (their
+stamps were equal). Said plainly: the figures come from these two invocations in one clone, not from one
+uninterrupted run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+   * - 1_synth to 9_detail_route
+     - 211.6, 8.0, 30.2, 60.9, 461.2, 164.0, 705.1, 972.6, 2,070.2
+   * - 9_eco (repair round, both recovery passes)
+     - 4,889.7
+   * - 9_mend, 10_final (second invocation)
+     - 172.1, 288.4
+
+The routed ECO stage's report:
+
+.. code-block:: text
+
+   round 1: instances added 144, held in place 86150, nets rerouted 288
+   threshold voltage: 78009 cells one step up, 28638 of them taken back; one at a time 30085 tried, 13716 kept
+
+Base sign-off: SIGNOFF PASS, 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable).
+
+.. code-block:: text
+
+   figures: ... synth_cells=77313 die_area_um2=31828 core_area_um2=31041 cell_area_um2=10911 wire_length_um=4.6707e+05
+   power_mw=89.758 period_ns=0.8889 setup_slack_ns=0.005002 hold_slack_ns=0.009958 ...
+   SIGNOFF PASS dcr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- Setup, func: +5.0 ps SS, +123.8 TT, +164.5 FF; hold +25.3 / +15.0 / +10.0 ps. Shift and capture setup +5,055 /
+  +5,321 / +5,461 ps, hold as func.
+- IR drop at SS: VDD 1.19%, VSS 1.07% (estimates). Port registers within 14.5 ps of the mean clock arrival (limit
+  44). Sign-off's clock-pin slew at TT 39.0 ps.
+- Mutants: 28 of 30 caught, two more proved equivalent by sign-off (survivors 11 and 22, the power-only mutants that ``make formal``'s controls
+  ``read_due_stuck`` and ``read_no_reset`` now catch), control 19 of 20 (the coefficient-lane survivor of release
+  1.0.1).
+- Own scripts: OWN PASS. Scan flush of 16 chains (5,938 flops); reset check on both netlists; SLVT 2.2% of logic
+  cells; every macro behind its own gate in every mode and corner, no clock-tree pin over 85 ps (worst 71.0 ps at
+  SS, the macro gate of delay bank 5).
+- Idle power (``signoff/dcr_idle.toml --only power`` on the base's final database): 4.14 mW, against 55.11 mW on
+  release 1.0.1's database.
+
+ECO revision on the release 1.1 base
+------------------------------------
+
+The first ECO build of the release run (commit bb489f7, from the base above) placed the patch as in release 1.0.1
+(205 cells, none outside the chirp region, 292 nets rerouted), with setup at -589.1 ps at SS and 85 slew violations
+before repair. Its first repair round (7 cells added, 7 resized) left setup at -20.0 ps at SS (42 endpoints, worst
+``chirp/freq_state[17]_reg/D``) and hold at +10.0 ps at FF; its second round stopped in ``repair_timing`` with
+RSZ-0074 (no tree from the global routes of ``chirp/net27001``, a base net of 11 pins with a route to 2). In release
+1.0.1 the base's paths kept 10.8 ps; the recovery has since taken the base's chirp paths down to the 5 ps margin, and
+repair may change only the patch's own cells, so it could not win the last 25 ps.
+
+The ECO repair now takes each base cell on a path still under the setup margin after setup repair one threshold
+voltage down (RVT to LVT, LVT to SLVT), with the same footprint, so it neither moves nor needs new wiring; flops,
+clock gates and ties stay as they are, and the cells are listed in ``eco_repair_*_vt.txt``. These are resized base
+cells, which the frozen configuration allows (placement, pins, pin order, outline and clock tree are kept), and
+which ``eco_instances`` (added plus moved) does not count. A first version (commit 6e00c45), placed before setup
+repair, stopped at once: odb refuses to swap a cell that repair holds as do-not-touch (ODB-0368). The version at
+commit 2712ca7 clears that mark for the swap alone. The ECO stages were run again from the first repair round with
+``make signoff_eco THREADS=8 RECORD=1`` in the same clone; the base was not rebuilt or signed off again.
+
+Levers: estimate against measured gain
+--------------------------------------
+
+Sign-off ``power`` at SS on the workload; every figure is an estimate, since the SRAM views are typical-only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Estimate
+     - Measured
+     - Run
+   * - SRAM clock gates
+     - -6.0 mW
+     - -6.08 mW (macros)
+     - first power run
+   * - Read registers gated one edge after a read
+     - -0.5 mW
+     - -0.41 mW (read registers)
+     - first power run
+   * - Delay-bank write data held at zero
+     - -1.2 mW
+     - -1.36 mW on the macro input buffers, part of it moved into the AND gates' class
+     - first power run
+   * - Placement's gain buffers not kept
+     - -2.0 to -3.0 mW
+     - +1.22 mW; taken out again
+     - third power run
+   * - Downsizing by ``repair_timing -recover_power``
+     - -0.5 mW
+     - not built: 116 and 504 cells resized in trials
+     - first run's global-route database
+   * - Threshold voltage, first pass (30 ps; 300 ps estimated)
+     - -0.8 mW at 300 ps
+     - -0.85 mW at 300 ps; -2.73 mW at 30 ps (93.41 to 90.68 mW)
+     - first and fifth runs' final databases
+   * - Threshold voltage, second pass (logic cells one at a time)
+     - -0.48 mW at 10,000 a flavor
+     - -0.75 mW at 10,000 a flavor; -0.92 mW with every candidate (90.68 to 89.76 mW)
+     - fifth run's database; release 1.1 run
+   * - No dummy loads, macro-gate tree
+     - -0.4 mW (dummy loads)
+     - -0.43 mW with the tree changes (93.84 to 93.41 mW, without threshold-voltage swaps)
+     - fifth power run
+
+From release 1.0.1's 99.85 mW the base came to 89.76 mW in the release 1.1 run: -10.09 mW.
+
+The ECO stages at commit 0cef154, from the first repair round:
+
+.. code-block:: text
+
+   eco_repair_1.txt: instances added 7, resized 98, base cells given back their size 0, base cells
+                     one threshold voltage down 91, nets rerouted 12
+   3_repair, routed, extracted:          slow setup -20.4 ps (TNS -209.0), fast hold +10.0 ps
+   eco_repair_2.txt: base cells one threshold voltage down on the extracted timing: 106
+   3_repair, base cells one threshold voltage down: slow setup +5.0 ps, fast hold +10.0 ps
+
+The first round's 91 swaps, chosen on global-route parasitics after setup repair, did not reach the paths that
+failed once extracted; the second round's 106, chosen on the extracted timing, closed them, and its repair had
+nothing left to do. In all, 197 base cells went one threshold voltage down (117 RVT to LVT, 80 LVT to SLVT): 72 in
+the chirp generator, the rest in the LO, mixer and register cones that the patch's chirp feeds. They keep their
+places; none of them is a new cell, so the chirp region's rule for new cells does not apply to them.
+
+Before and after by class
+-------------------------
+
+Sign-off's per-instance power at SS on the workload, in mW, split by ``make power_budget``: release 1.0.1's clean run
+(``runs/power_budget_1.0.1.txt``) against the release 1.1 run's base (``runs/power_budget_1.1.txt``) and ECO revision
+(``runs/power_budget_1.1_eco.txt``), each file generated by ``flow/power_budget.py``. Estimates, since the SRAM views
+are typical-only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0.1 base
+     - Release 1.1 base
+     - Change
+     - Release 1.1 ECO revision
+   * - macro
+     - 51.049
+     - 44.959
+     - -6.090
+     - 44.959
+   * - logic
+     - 10.930
+     - 9.641
+     - -1.289
+     - 9.652
+   * - flop
+     - 9.747
+     - 9.497
+     - -0.250
+     - 9.499
+   * - buffer
+     - 9.046
+     - 9.217
+     - +0.171
+     - 9.221
+   * - arithmetic
+     - 8.395
+     - 7.761
+     - -0.634
+     - 7.767
+   * - clock buffer
+     - 4.698
+     - 4.712
+     - +0.014
+     - 4.714
+   * - and-or
+     - 2.158
+     - 1.781
+     - -0.377
+     - 1.788
+   * - read register
+     - 1.937
+     - 1.427
+     - -0.510
+     - 1.427
+   * - macro input buf
+     - 1.554
+     - 0.197
+     - -1.357
+     - 0.197
+   * - scan path buf
+     - 0.280
+     - 0.290
+     - +0.010
+     - 0.290
+   * - clock gate
+     - 0.052
+     - 0.090
+     - +0.038
+     - 0.090
+   * - macro clock gate
+     - 0.000
+     - 0.187
+     - +0.187
+     - 0.187
+   * - total
+     - 99.846
+     - 89.758
+     - -10.088
+     - 89.790
+
+The ECO revision draws 89.79 mW, 0.03 mW above its base (release 1.1 asks for 0.5 mW at most).
