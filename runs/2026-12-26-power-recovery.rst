@@ -370,6 +370,27 @@ repair, stopped at once: odb refuses to swap a cell that repair holds as do-not-
 commit 2712ca7 clears that mark for the swap alone. The ECO stages were run again from the first repair round with
 ``make signoff_eco THREADS=8 RECORD=1`` in the same clone; the base was not rebuilt or signed off again.
 
+ECO sign-off: SIGNOFF PASS, 29 checks passed (antenna, rebuilt, levels, faults and record not applicable).
+
+.. code-block:: text
+
+   figures: ... synth_cells=77556 ... cell_area_um2=10935 wire_length_um=4.6896e+05 power_mw=89.79 ...
+   setup_slack_ns=0.005002 hold_slack_ns=0.009958 ... eco_instances=212
+   SIGNOFF PASS dcr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+- ``frozen``: pins, pin order, outline, clock tree and placement unchanged; 212 cells added (205 of the patch, 7 of
+  repair), 0 moved, 0 removed, 197 resized, 544 nets rerouted.
+- Setup, func: +5.0 ps SS, +123.2 TT, +164.7 FF; hold +25.3 / +15.0 / +10.0 ps. IR drop VDD 1.19%, VSS 1.07%.
+  Power 89.79 mW. Port registers within 14.5 ps of the mean.
+- Bench 11 of 11 runs, gatesim 22 of 22, coverage 100% of lines and 99.4% of branches, mutants 27 of 30 (survivors
+  0, 11 and 23: the LO low bit, which ``make lo_low_bit`` proves equivalent, and the two power-only gate mutants),
+  control 19 of 20.
+- ``make eco_region`` with the ECO's database fails: 2 of the 212 new cells lie outside the chirp region,
+  ``chirp/wire33448`` (BUFx16f, at x 45.0 um) and ``clone33453`` (BUFx8, at x 42.5 um), 3.8 and 6.4 um west of the
+  region's edge at 48.9 um. Both are repair cells on the patch's select net ``chirp/eco_net_7``, which the ECO repair
+  does not steer into the region; in release 1.0.1 its repair cells happened to fall inside. This is a miss of the
+  release's rule that every new cell lies in the chirp region.
+
 Levers: estimate against measured gain
 --------------------------------------
 

@@ -269,3 +269,23 @@ typical-only views and are estimates.
      - 
      - 
      - Power recovery for release 1.1
+   * - release 1.1 run, base (threshold-voltage recovery in two passes, slew mend)
+     - 2e81135, bb489f7
+     - sign-off, SIGNOFF PASS (28 passed); 89.76 mW
+     - +5.0
+     - 0
+     - +10.0 FF
+     - 0
+     - 0
+     - 10,911
+     - Power recovery for release 1.1
+   * - release 1.1 run, ECO revision
+     - 0cef154
+     - sign-off, SIGNOFF PASS (29 passed); 89.79 mW
+     - +5.0
+     - 0
+     - +10.0 FF
+     - 0
+     - 0
+     - 10,935
+     - Power recovery for release 1.1

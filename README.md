@@ -10,71 +10,151 @@ configuration, LO tables and coefficients.
 
 ![routed dcr](runs/dcr_final.png)
 
-The picture is the base revision's final layout, cells coloured by unit: LO
-tables in the west corners, delay and coefficient banks in facing pairs along
-the north and south edges, the filter between them, supply straps left out.
+The picture is the base revision's final layout in the release 1.1 run,
+made by its final stage at commit bb489f7, cells coloured by unit: LO tables
+in the west corners, delay and coefficient banks in facing pairs along the
+north and south edges, the filter between them, supply straps left out.
 The ECO revision's new cells lie in the chirp generator's low-density region
 (picture in the triangle ECO's run record).
 
-## Release 1.1, in progress
+## Release 1.1
 
-Main is not a release: the latest release is 1.0.1 (commit b924280, below).
-Release 1.1 is to bring the base revision's workload power at SS from
-99.8 mW to 90.0 mW or less, with every other target held, and to apply the
-triangle ECO again on the new routed base. The record *Power recovery for
-release 1.1* gives the budget, each lever's estimate against its measured
-gain, and the runs. What main holds so far:
+Release 1.1 is commit 04081d0, the commit that its release runs judged. It
+delivers the same two revisions of `dcr` as release 1.0.1, the base and the
+triangle ECO revision, both signed off, and lowers the base's power at SS
+on the workload from 99.85 mW to 89.76 mW (target 90.0 mW). Every other
+target is held but one: two of the ECO revision's 212 new cells lie just
+outside the chirp region (a miss, listed below). The record *Power recovery for
+release 1.1* in `runs/` gives the budget of release 1.0.1 by unit and cell
+class, each lever's estimate against its measured gain, every run, and the
+before-and-after table by class.
+
+What changed from release 1.0.1:
 
 - RTL, changed once after freeze for power (Trumpeter-DCR specification,
-  sections Memories, Resets and clock gating, Clock and power, RTL freeze):
-  each SRAM macro has a clock gate of its own, enabled by the signal on its
-  `ce` pin in the same cycle, the read register beside it a gate that opens
-  on the edge after a read, and the delay banks' write data is held at zero
-  toward banks that do not write. Checks in both wrappers and in the delay
-  line state the gates' intent. The locked bench passes unchanged.
+  sections Memories, Resets and clock gating, Clock and power, RTL freeze;
+  freeze again at commit d027584): each SRAM macro has a clock gate of its
+  own (test enable on `scan_en`), enabled by the signal on its `ce` pin in
+  the same cycle or reset, and the read register beside it a gate that
+  opens on the edge after a read; the delay banks' write data is held at
+  zero toward banks that do not write. Checks in both wrappers and in the
+  delay line state the gates' intent. The locked bench passes unchanged on
+  the RTL and on both revisions' final netlists.
 - `make formal` proves the gate checks with the real wrappers and gates at
   T = 3, 4 and 5, for the delay banks and, with the real table access, for
   the LO tables and coefficient banks, each proof with negative controls
-  that must fail. `make eco_formal` still proves the patched RTL with
-  `TRIANGLE` at 0 equal to the new RTL.
+  that must fail, two of them the shapes of sign-off's two surviving
+  mutants. `make eco_formal` proves the patched RTL with `TRIANGLE` at 0
+  equal to the new RTL; the triangle patch applies without fuzz.
 - Clock tree: each macro gate (ICGx5) stands beside its macro's clock pin,
-  fed through a buffer from the net of its read register's gate; the flops
+  fed through a BUFx8 from the net of its read register's gate; the flops
   that only open a gate are clocked beside it; no dummy loads. The clock
   report fails where a macro is not behind its own gate.
-- Threshold-voltage recovery at the end of the routed ECO stage
-  (`flow/vt_recover.tcl`).
+- The routed ECO stage raises cells' threshold voltage where setup slack
+  allows (`flow/vt_recover.tcl`): every cell with 30 ps to spare one step,
+  with the swaps on paths under a margin taken back, then every other
+  logic cell one at a time, kept only where its own pins meet both margins.
+  A stage after it (`make mend`) takes the driver of any pin over the slew
+  limit one threshold voltage down again. The ECO repair takes base cells
+  on paths that the patch leaves under the setup margin one threshold
+  voltage down, in place.
 - `make power_budget` splits sign-off's per-instance power by unit and cell
   class; `signoff/dcr_idle.toml` measures idle power with sign-off's own
   power check on the workload run's idle stretch.
 
-Figures so far, each from a development run named in the record (estimates,
-since the SRAM views are typical-only):
+The release run: a clean clone at commit 238ab3a with an empty `build/`
+ran `make signoff THREADS=8 RECORD=1`; it was pulled to commit 2e81135
+while the base's detailed route ran (no input of the stages up to it
+differs), so the routed ECO stage and every later stage ran at 2e81135.
+The base's sign-off then failed `electrical` on three pins over the slew
+limit behind one flop that the threshold-voltage recovery had slowed. The
+run was stopped, the clone pulled to commit bb489f7 (the mend stage), and
+`make signoff THREADS=8 RECORD=1` run again in it, which rebuilt the mend
+stage and everything after it, base and ECO revision, and nothing before.
+The second invocation gave SIGNOFF PASS for `dcr` (28 checks passed, the
+rest not applicable) and OWN PASS. Its ECO revision stopped in the second
+repair round: the base's recovery had left the chirp's paths at the 5 ps
+margin, the patch lengthened some of them (-20 ps after the first round),
+and repair may change only the patch's own cells. The ECO repair now takes
+base cells on such paths one threshold voltage down, in place, and `make
+signoff_eco THREADS=8 RECORD=1` in the same clone at commit 0cef154 rebuilt
+the ECO revision from its first repair round and gave SIGNOFF PASS for `dcr_eco` (29 checks passed). Said
+plainly, the figures come from these invocations in one clone, not from
+one uninterrupted run from an empty `build/`. The release runs are described below the table.
 
-| Figure | Release 1.0.1 | So far | Run |
-| --- | --- | --- | --- |
-| Workload power at SS, base | 99.85 mW | 93.84 mW | first power run (commit 169c18e), whole sign-off: 28 checks passed, `record` failed as its figures changed |
-| Same, with threshold-voltage recovery | | 91.12 mW (30 ps), 91.29 mW (60 ps) | first run's database, sign-off `power` |
-| Idle power | 55.11 mW | 5.20 mW | `signoff/dcr_idle.toml --only power`, release 1.0.1 clean run and first power run |
-| Setup SS, hold FF | +10.8, +10.0 ps | +7.1, +0.7 ps (+5.0, +3.9 ps after the recovery) | first power run |
-| Workload power at SS, every lever on main | | 93.41 mW, the recovery's swaps all undone by its last check (fixed since) | fifth power run (commit af60bb1), sign-off `power` |
-| Setup SS, hold FF, clock-path slew | +10.8, +10.0, 77.6 ps | +6.4, +10.0, 71.0 ps | fifth power run, flow reports |
-| Same database with the fixed recovery | | 90.68 mW; setup +5.1 ps, hold +10.0 ps | fifth run's final database, recovery run alone, sign-off `power` |
+Figures come from that run unless the row names another. Timing figures
+that include SRAM paths, and the power and IR figures, rest on the macros'
+typical-only views and are estimates.
 
-A trial of `make eco_triangle` on the first power run's base added 211
-instances, moved none and left none outside the chirp region, and sign-off's
-`frozen` check passed on it. Open: the 90.0 mW target is not met yet; the
-ECO revision has not been built on the final base; no clean `make signoff` and no release run have
-been made. Two new sign-off mutants survive (28 of 30 caught, bar 85%): the
-read gate's enable flop stuck at 1, and the reset left out of a read gate's
-enable. Each changes only when a read register is clocked, which no output
-shows, and the bench's gate checks fire on both, but sign-off judges
-outputs; no proof of their equivalence has been written yet.
+| Target | Specification or release target | Release 1.0.1 base | Base | ECO revision | Check |
+| --- | --- | --- | --- | --- | --- |
+| Power at SS on the workload | 90.0 mW at most (base); ECO within 0.5 mW of the base | 99.85 mW | 89.76 mW (44.96 mW in the SRAMs) | 89.79 mW (+0.03 mW) | sign-off `power` |
+| Idle power (both clocks, `CTRL.RUN` clear) | about 10 mW or less | 55.11 mW | 4.14 mW | not measured | `signoff/dcr_idle.toml --only power` on the final database |
+| Setup slack, every mode, SS/TT/FF, extracted | not negative | +10.8 ps at SS | +5.0 ps at SS (func), +123.8 TT, +164.5 FF | +5.0 ps at SS (func), +123.2 TT, +164.7 FF | sign-off `slack` |
+| Hold slack, every mode and corner | not negative | +10.0 ps at FF | +10.0 ps at FF, +15.0 TT, +25.3 SS | +10.0 ps at FF, +15.0 TT, +25.3 SS | sign-off `slack` |
+| Bit-exact output against the model | every output | passes | 8 of 8 bench runs, RTL and final netlist (gatesim 16 of 16) | 11 of 11 (8 base runs, 3 triangle runs), RTL and final netlist (gatesim 22 of 22) | sign-off `bench`, `gatesim` |
+| Line and branch coverage | 90% | 100%, 99.4% | 100%, 99.4% | 100%, 99.4% | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | 28 of 30 (2 more equivalent), 19 of 20 | 27 of 30 (1 more equivalent), 19 of 20 | sign-off `mutants` |
+| Port registers against the mean clock arrival | 44 ps | 8.6 ps | 14.5 ps | 14.5 ps | sign-off `clocks` |
+| Clock-path slew at every tree pin, every mode and corner | 85 ps | 77.6 ps at SS | 71.0 ps at SS (a macro gate) | 71.0 ps at SS (a macro gate) | own `clock_report` |
+| Every macro clocked through its own gate | every mode and corner | no (16 on BUFx8) | yes | yes | own `clock_report` |
+| Static IR drop at SS | 3% per rail | 1.41%, 1.42% | VDD 1.19%, VSS 1.07% | VDD 1.19%, VSS 1.07% | sign-off `ir` |
+| SLVT share | 32% of cells at most | 3.6% | 2.2% | 2.3% | own `vt_share` |
+| Cells | size bar 1.5 x 96,000 | 76,144 synthesized | 77,313 synthesized | 77,556 synthesized (patched RTL) | sign-off `size` |
+| Outline | die 31,820 to 31,835 um2 | 31,828 um2 | 31,828 um2 | unchanged | sign-off `goals`, `frozen` |
+| ECO instances added or moved | 400 at most, none moved, all in the chirp region | 211 added, 0 moved | | 212 added (205 patch, 7 repair), 0 moved, 197 base cells resized in place (threshold voltage); 2 repair cells outside the chirp region (a miss, below) | sign-off `goals`, `frozen`; `make eco_region` |
+| Scan chains | 16, each flushed | 16 | 16 chains, 5,938 flops | 16 chains, 5,940 flops, the new flops in chains 3 and 5 | own `scan_flush` |
+| No unknown control output after reset (R4) | four-state simulation | passes | passes, synthesized and final netlists | passes, both ECO netlists | own `reset_xcheck` |
+| Router markers, DRC, LVS | none | 0, clean, traced | 0, DRC clean on sign-off's draw, LVS by tracing | 0, DRC clean on sign-off's draw, LVS by tracing | sign-off `routing`, `drc`, `lvs` |
+| Bench and vectors unchanged | lock | | `signoff lock` passes | same | `signoff lock` |
+
+Open items and misses, each with its reason:
+
+- The release run is not one uninterrupted `make signoff` from an empty
+  `build/`: the base was signed off by a second invocation after the slew
+  mend was added, and the ECO revision by `make signoff_eco` after the ECO
+  repair was changed (record *Power recovery for release 1.1*, sections
+  Release 1.1 run and ECO revision on the release 1.1 base). No stage was
+  reused across a change of its inputs.
+- Miss: 2 of the ECO revision's 212 new cells lie outside the chirp region,
+  3.8 and 6.4 um west of its edge: a buffer and a cloned buffer that the
+  ECO repair put on the patch's select net `chirp/eco_net_7` (`make
+  eco_region` with the ECO's database fails on them). The repair does not
+  steer its own cells into the region; release 1.0.1's repair cells
+  happened to fall inside. Sign-off's `frozen` check passes (no base cell
+  moved).
+- The ECO revision resizes 197 base cells in place (one threshold voltage
+  down) where the patch lengthened paths that the base's recovery had left
+  at the margin; they are counted by sign-off's `frozen` as resized, not as
+  added or moved.
+- The recovery spends setup slack down to the flow's 5 ps margin: setup at
+  SS is +5.0 ps against release 1.0.1's +10.8 ps. The specification asks
+  for slack that is not negative.
+- Two sign-off mutants on the new gates survive (read enable flop stuck at
+  1, reset left out of a read gate's enable). Each changes only when a read
+  register is clocked, which no output shows; `make formal`'s controls
+  `read_due_stuck` and `read_no_reset`, of the same shape, fail the proofs
+  as they must. The bar (85%) is met.
+- The second threshold-voltage pass leaves flops out. A version that checks
+  every cell on a flop's clock net measured 0.19 mW less on a trial
+  database and is not on main.
+- The slew mend's error paths (no faster twin, an unread report line) have
+  not been exercised; on the release run it swapped one flop.
+- Idle power was measured on the base only.
+- Other sections of the integration notes keep the figures of earlier
+  releases; its section Release 1.1 gives the changed ones.
+- Unchanged from release 1.0.1: the surviving control mutant, DRC on
+  sampled windows, SRAMs without layout, SRAM power above the requirements'
+  estimate, no OCV derate in the views' models, whole-outline obstructions
+  in the abstract, and the ECO revision's `rtl` note on `out_i`/`out_q`.
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit b924280, the commit that its release runs judged.
-The commits after it change only documents, records and the script that
-counts the DRC windows checked. It delivers two revisions of `dcr`, both
+Release 1.0.1 is commit b924280, the commit that its release runs judged;
+it builds from that commit (unchanged, and not rebuilt for release 1.1).
+The commits after it and before the work for
+release 1.1 change only documents, records and the script that counts the
+DRC windows checked. It delivers two revisions of `dcr`, both
 signed off:
 
 - The base revision (up-chirp only), built by the flow from the frozen RTL.
@@ -217,7 +297,7 @@ the flow through global placement, the floorplan and scan check, and
 | `make formal` | bank-access and table-access proofs at T = 3, 4 and 5 (one access per bank and cycle, every SRAM gate open exactly in its macro's selected cycles, the resting slot's banks never selected, no table or coefficient access lost), each with negative controls that must fail, the recursion's equivalence by PDR, and `make lo_low_bit` |
 | `make lo_low_bit` | proof that inverting bit 7 of the LO correction's low product changes no register or output of `dcr_lo` (sign-off's mutant 0), with bit 8 as the control that must fail |
 | `make formal_induction` | the recursion's equivalence by k-induction (about 30 minutes) |
-| `make cts`, `global_route`, `detail_route`, `eco`, `final` | clock tree, routing, fill, ECO on the routed database, extraction and GDS |
+| `make cts`, `global_route`, `detail_route`, `eco`, `mend`, `final` | clock tree, routing, fill, ECO on the routed database with the threshold-voltage recovery, slew mend, extraction and GDS |
 | `make signoff` | both revisions: the base through the flow to GDS, `signoff run signoff/dcr.toml` and the own scripts, then the ECO revision, `signoff run signoff/dcr_eco.toml` and the own scripts on its files; fails if either fails (`RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` applies the release bars) |
 | `make clock_report` | skew, insertion delay and clock slew at every corner and mode |
 | `make power_budget` | sign-off's per-instance power by unit and cell class (`POWER_REPORT`, `POWER_NETLIST`) |
