@@ -78,9 +78,10 @@ margin, the patch lengthened some of them (-20 ps after the first round),
 and repair may change only the patch's own cells. The ECO repair now takes
 base cells on such paths one threshold voltage down, in place, and `make
 signoff_eco THREADS=8 RECORD=1` in the same clone at commit 0cef154 rebuilt
-the ECO revision from its first repair round and gave SIGNOFF PASS for `dcr_eco` (29 checks passed). Said
-plainly, the figures come from these invocations in one clone, not from
-one uninterrupted run from an empty `build/`. The release runs are described below the table.
+the ECO revision from its first repair round and gave SIGNOFF PASS for
+`dcr_eco` (29 checks passed) and OWN PASS. Said plainly, the figures come
+from these invocations in one clone, not from one uninterrupted run from
+an empty `build/`. The release runs are described below the table.
 
 Figures come from that run unless the row names another. Timing figures
 that include SRAM paths, and the power and IR figures, rest on the macros'
@@ -107,6 +108,16 @@ typical-only views and are estimates.
 | No unknown control output after reset (R4) | four-state simulation | passes | passes, synthesized and final netlists | passes, both ECO netlists | own `reset_xcheck` |
 | Router markers, DRC, LVS | none | 0, clean, traced | 0, DRC clean on sign-off's draw, LVS by tracing | 0, DRC clean on sign-off's draw, LVS by tracing | sign-off `routing`, `drc`, `lvs` |
 | Bench and vectors unchanged | lock | | `signoff lock` passes | same | `signoff lock` |
+| Hand-off views | pins, clocks and budgets match the RTL | passes | passes | passes (patched RTL) | `make revision_views`, `check_revision_views` on each revision |
+
+The release runs: at commit 04081d0, on that run's databases, `signoff run
+--release` gave SIGNOFF PASS for `dcr` (29 checks passed, `record`
+comparing the figures with `runs/signoff.csv`; 89.76 mW; mutants 28 of 30
+with 2 more equivalent, control 19 of 20) and for `dcr_eco` (30 passed;
+89.79 mW; mutants 27 of 30 with 1 more equivalent, control 19 of 20). No
+commit between bb489f7 and 04081d0 changes an input of a base stage, and
+none between 0cef154 and 04081d0 an input of an ECO stage, the bench or a
+sign-off configuration. `signoff lock` passes.
 
 Open items and misses, each with its reason:
 
@@ -128,8 +139,8 @@ Open items and misses, each with its reason:
   at the margin; they are counted by sign-off's `frozen` as resized, not as
   added or moved.
 - The recovery spends setup slack down to the flow's 5 ps margin: setup at
-  SS is +5.0 ps against release 1.0.1's +10.8 ps. The specification asks
-  for slack that is not negative.
+  SS is +5.0 ps against release 1.0.1's +10.8 ps; release 1.1's target is
+  slack that is not negative.
 - Two sign-off mutants on the new gates survive (read enable flop stuck at
   1, reset left out of a read gate's enable). Each changes only when a read
   register is clocked, which no output shows; `make formal`'s controls
