@@ -537,3 +537,12 @@ are typical-only.
      - 89.790
 
 The ECO revision draws 89.79 mW, 0.03 mW above its base (release 1.1 asks for 0.5 mW at most).
+
+Release runs
+------------
+
+At commit 04081d0, on the release run's databases in the same clone, ``signoff run --release`` gave SIGNOFF PASS for
+``dcr`` (29 passed; ``record`` compared the figures with ``runs/signoff.csv``; 89.758 mW; mutants 28 of 30 with two
+more proved equivalent, control 19 of 20) and for ``dcr_eco`` (30 passed; 89.790 mW; mutants 27 of 30 with one more
+proved equivalent, control 19 of 20). ``make revision_views`` and ``make check_revision_views`` passed on both
+revisions' databases in that clone (the ECO revision's against the patched RTL).
