@@ -2,17 +2,18 @@ set sample_period 888.9
 set fabric_period 2000
 
 # this variant leaves test_mode and scan_en free, so that the flow repairs hold on the shift paths and times the reset
-# bypass that capture uses. the test ports are timed at the functional periods, which covers the slower test modes.
+# bypass that capture uses. the test ports are timed at the functional periods.
 source [file join [file dirname [info script]] clocks_and_ports.tcl]
 source [file join [file dirname [info script]] scan_ports.tcl]
 source [file join [file dirname [info script]] test_controls.tcl]
 
-# the test ports switch only in the shift and capture modes, whose clocks run at 10 ns, and every sign-off mode either
-# holds them constant (scan_en, test_mode) or times them at the test period (scan_in, scan_out, and rst_sample_n
-# through the capture bypass). so their paths here get the cycles of the test period for setup, with hold still
-# checked on the launching edge. this variant only steers repair: sign-off times the same paths in the shift and
-# capture modes at their own period. rst_sample_n's path to the synchronizers, the only one that func uses, is a
-# single wire to a first stage, far inside the functional bound.
+# the test ports switch only in the shift and capture modes, whose clocks run at 10 ns. every sign-off mode holds
+# test_mode constant, and the shift and capture modes time the rest at the test period with the tester's 40% budget
+# (scan_in, scan_out, scan_en, and rst_sample_n through the capture bypass). so their paths here get the cycles of the
+# test period for setup, with hold still checked on the launching edge. this variant only steers repair, and its
+# setup bound on these paths is looser than sign-off's: the test period rounded up to whole sample periods (10,667 ps)
+# after 40% of a sample period (356 ps), against 6,000 ps after 4,000 there. rst_sample_n's path to the synchronizers,
+# the only one that func uses, is a single wire to a first stage, far inside the functional bound.
 set test_period_cycles [expr {int(ceil(10000.0 / $sample_period))}]
 set tester_paths [get_ports {scan_en test_mode rst_sample_n scan_in*}]
 set_multicycle_path -setup $test_period_cycles -from $tester_paths
