@@ -706,10 +706,11 @@ answered with ERROR.
        16 bits each in bits 15:0.
 
 A start-up sequence writes the 256 table entries, the 96 coefficients,
-``OUT_SHIFT`` and the start registers, and then sets ``CTRL.RUN``. Each
-access takes 5 to 8 ``clk_fabric`` cycles with both clocks at speed, and a
-coefficient write one or two more, so the load takes about 3,000
-``clk_fabric`` cycles (6 us), an estimate from those cycle counts.
+``OUT_SHIFT`` and the start registers, and then sets ``CTRL.RUN``. With both
+clocks at speed ``hreadyout`` is low for 4 to 7 ``clk_fabric`` cycles (wait
+states) on a register or table write and 6 to 8 on a coefficient write, the
+upper ends when transfers follow at once, so the load takes about 3,000
+``clk_fabric`` cycles (6 us), an estimate from those wait states.
 
 SRAM models and estimates
 -------------------------

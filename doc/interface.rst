@@ -131,11 +131,11 @@ a trigger, or a later frame. A trigger in frames 0 to ``TAPS_PER_BRANCH`` - 2
 marks the first output. Several triggers before the next output give one
 marker.
 
-Clearing ``CTRL.RUN`` stops the stream at once. The output register can still
-deliver an output that was complete on the edge at which ``CTRL.RUN`` falls,
-but no later one. Outputs in flight are discarded, and every trigger, valid
-flag, counter and chirp state is cleared before the idle clock gates close, so
-the next run starts exactly as after a reset. ``out_i`` and ``out_q`` keep the
+Clearing ``CTRL.RUN`` stops the stream at once. An output whose ``out_valid``
+rises on the edge at which ``CTRL.RUN`` falls is delivered, and no later one.
+Outputs in flight are discarded, and every trigger, valid flag, counter and
+chirp state is cleared before the idle clock gates close, so the next run
+starts exactly as after a reset. ``out_i`` and ``out_q`` keep the
 last output.
 
 AHB-Lite slave
@@ -148,17 +148,20 @@ zero-wait OKAY. SEQ is treated as NONSEQ, so bursts work as runs of single
 transfers.
 
 A transfer with ``hsize`` other than 3'b010, or with ``haddr[1:0]`` other than
-zero, gets an ERROR response and has no effect. So does an access to an
-unmapped address. An ERROR response takes two cycles: ``hreadyout`` low with
-``hresp`` high, then ``hreadyout`` and ``hresp`` high.
+zero, gets an ERROR response at once, without wait states, and has no
+effect. So does an access to an unmapped address. An ERROR response takes
+two cycles: ``hreadyout`` low with ``hresp`` high, then ``hreadyout`` and
+``hresp`` high.
 
 Fabric-domain registers (``STATUS``, ``INFO``) answer with zero wait states.
 Every other register, the LO table and the coefficients live in the sample
 domain. Such an access passes the request channel, and ``hreadyout`` stays low
-until the sample side acknowledges it. With both clocks at speed this takes
-about 5 to 8 ``clk_fabric`` cycles, and a coefficient write takes one or two
-more. ``hrdata`` is valid only in the last cycle of an OKAY read and is zero
-otherwise.
+until the sample side acknowledges it. With both clocks at speed it is low
+for 4 to 7 ``clk_fabric`` cycles (wait states) for a register access or a
+table write, and for 6 to 8 for a table or coefficient read or a coefficient
+write; the upper ends occur when a transfer follows another at once, because
+the new request waits for the previous acknowledge to fall. ``hrdata`` is
+valid only in the last cycle of an OKAY read and is zero otherwise.
 
 Register map
 ~~~~~~~~~~~~
@@ -189,7 +192,9 @@ ignore writes.
      - ro
      - fabric
      - Bit 0 ``RUNNING``: ``CTRL.RUN`` as seen through a synchronizer. Bit 1
-       ``SAT``: an output saturated since ``CTRL.RUN`` last rose.
+       ``SAT``: an output saturated since ``CTRL.RUN`` last rose. Each bit as
+       it was in the sample domain 2 to 3 ``clk_fabric`` cycles before the
+       edge that accepts the read.
    * - 0x008
      - ``PHASE_LO``
      - rw
@@ -253,7 +258,8 @@ ignore writes.
        alone when ``LO_LANE.WRITE_ONE`` is set. A read comes from lane
        ``LO_LANE.LANE``.
 
-Every other address is unmapped. All registers reset to zero. Writes to
+Every other address is unmapped. The sample-domain registers reset to zero
+on ``rst_sample_n``. ``rst_fabric_n`` does not change ``STATUS``. Writes to
 ``STATUS`` and ``INFO`` are ignored with OKAY. ``STATUS.SAT`` is cleared by a
 sample reset and when ``CTRL.RUN`` rises. A coefficient read returns zero in
 bits 31:16.
@@ -295,11 +301,14 @@ Requests that meet
        in reset.
    * - ``rst_sample_n`` asserted in any phase of a sample-domain access
      - The waiting transfer ends with ERROR once the fabric side sees the
-       reset through its synchronizer. A register write may or may not have
-       taken effect, and the reset then clears the register. A table or
-       coefficient write that the sample side had started may or may not have
-       reached the memory, which a reset does not clear. Software must rewrite
-       the tables and coefficients after such a reset.
+       reset through its synchronizer: the first ERROR cycle begins at most 3
+       ``clk_fabric`` cycles after ``rst_sample_n`` falls, or in the second
+       cycle of the data phase for a transfer accepted later. A register write
+       may or may not have taken effect, and the reset then clears the
+       register. A table or coefficient write that the sample side had
+       started may or may not have reached the memory, which a reset does not
+       clear. A broadcast table write reaches all four lanes or none.
+       Software must rewrite the tables and coefficients after such a reset.
    * - First access after ``rst_fabric_n`` is released
      - Accepted on the first rising edge of ``clk_fabric`` after release and
        served normally.
