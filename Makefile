@@ -410,6 +410,12 @@ own_signoff:
 	python3 flow/own_signoff.py
 	python3 flow/own_signoff.py --revision eco
 
+# sign-off's timing of scan_en in the capture mode, seen to fail on a bad input: the base's configuration with scan_en's
+# input delay raised past the test period must fail the capture mode's setup on a path from scan_en
+.PHONY: scan_en_late
+scan_en_late: $(BUILD)/final.gds
+	python3 flow/scan_en_late.py --threads $(THREADS)
+
 # hand-off views of both revisions, each into its own folder: build/dcr/views and build/dcr_eco/views; one revision's
 # views with revision_views and check_revision_views, the VIEWS_* variables naming its files
 .PHONY: views check_views revision_views check_revision_views

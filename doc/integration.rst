@@ -514,10 +514,15 @@ registers behind them drop out of the mean, which is 319.2 ps for
      - ``clk_fabric``
      - 4,000 / 0
      - shift and capture, cut in func
-   * - ``rst_sample_n``, ``test_mode``, ``scan_en`` (in)
+   * - ``rst_sample_n``, ``test_mode`` (in)
      - ``clk_sample``
      - 4,000 / 0
      - shift and capture
+   * - ``scan_en`` (in)
+     - ``clk_sample``
+     - 4,000 / 0
+     - timed in capture, where it is free, to every scan flop and clock
+       gate; held in func and shift
    * - ``rst_sample_n`` (in), func
      -
      - 888.9 (max delay)
@@ -627,7 +632,10 @@ Test mode and scan chains
 
 ``test_mode`` and ``scan_en`` are low in functional operation and static in
 each test mode. The chip drives them, and ``rst_sample_n``, in step with
-``clk_sample`` under test.
+``clk_sample`` under test. ``scan_en`` switches between shift and capture:
+the capture mode leaves it free, so that sign-off and the hand-off capture
+SDC time that switch at the test period against its 4,000 ps budget
+(section Port budgets).
 
 .. list-table:: Modes
    :header-rows: 1
@@ -646,7 +654,7 @@ each test mode. The chip drives them, and ``rst_sample_n``, in step with
      - both 10 ns
    * - capture
      - 1
-     - 0
+     - 0, timed free
      - both 10 ns, ``rst_sample_n`` bypasses its synchronizer
 
 The chains are stitched by location and never cross a clock domain. The scan
