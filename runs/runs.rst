@@ -289,3 +289,43 @@ typical-only views and are estimates.
      - 0
      - 10,935
      - Power recovery for release 1.1
+   * - capture-mode trial on the routed database before recovery (``scan_en`` free)
+     - 10e74da
+     - sign-off ``--only timing``: capture passes (+3.871 ns from ``scan_en``); func -4.1 ps and 22 slew misses left for the routed ECO stage
+     - -4.1
+     - -6.3
+     - -0.2 FF
+     - 0
+     - 0
+     - 
+     - Scan enable at the test period
+   * - clean run, base (``scan_en`` timed in capture)
+     - 10e74da
+     - sign-off, SIGNOFF PASS (27 passed); 89.76 mW; capture setup from ``scan_en`` +3.819 ns
+     - +5.0
+     - 0
+     - +10.0 FF
+     - 0
+     - 0
+     - 10,911
+     - Scan enable at the test period
+   * - ``scan_en`` input delay raised to 10,500 ps (bad input, ``make scan_en_late``)
+     - 10e74da (script 061d691)
+     - sign-off ``--only timing``, SIGNOFF FAIL as required: capture setup -2.681 ns at SS on 5,995 endpoints
+     - -2,681 (capture)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Scan enable at the test period
+   * - clean run, ECO revision
+     - 10e74da
+     - sign-off, SIGNOFF PASS (29 passed); 89.79 mW; capture setup from ``scan_en`` +3.818 ns
+     - +5.0
+     - 0
+     - +10.0 FF
+     - 0
+     - 0
+     - 10,935
+     - Scan enable at the test period
