@@ -17,6 +17,49 @@ north and south edges, the filter between them, supply straps left out.
 The ECO revision's new cells lie in the chirp generator's low-density region
 (picture in the triangle ECO's run record).
 
+## Main after release 1.1
+
+Main adds to release 1.1 one change of constraints and no change of RTL,
+flow or layout. The capture mode now leaves `scan_en` free, so sign-off and
+the hand-off capture SDC time its switch between shift and capture at the
+10 ns test period against its 4,000 / 0 ps budget (integration notes,
+sections Port budgets and Test mode and scan chains). In release 1.1 every
+mode held it constant, so no sign-off run timed it. `make scan_en_late`
+shows the check failing on a broken budget: with `scan_en`'s input delay
+raised to 10,500 ps, the capture mode fails setup by 2.681 ns at SS on all
+5,995 endpoints that `scan_en` reaches. The record *Scan enable at the test
+period* in `runs/` gives the runs.
+
+Both revisions were signed off again by one uninterrupted `make signoff
+THREADS=8 RECORD=1` in a clean clone at commit 10e74da with an empty
+`build/`, with no stop and no pull. It rebuilt release 1.1's layouts, and
+every figure of the release 1.1 table below that the run measures came out
+equal (idle power was not measured again). Later commits
+change only documents, run records, the `scan_en_late` script and a comment
+in the flow constraints. That comment is a stage input, so a build at a
+later commit reruns the stages, with the same constraints.
+
+| Figure | Base | ECO revision | Check |
+| --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS, 27 passed (`lock` not applicable in the clone; `signoff lock` passes on main) | SIGNOFF PASS, 29 passed | `make signoff` |
+| Own scripts | OWN PASS | OWN PASS | `flow/own_signoff.py` |
+| `scan_en` switch, capture mode, setup at SS / TT / FF | +3.819 / +4.430 / +4.767 ns | +3.818 / +4.429 / +4.767 ns | sign-off `slack` |
+| `scan_en` switch, capture mode, hold at SS / TT / FF | +56.6 / +33.8 / +20.6 ps | +56.2 / +33.2 / +20.8 ps | sign-off's endpoint table |
+| Endpoints reached from `scan_en` | 5,995 (5,938 scan flops, 57 clock gates) | 5,997 (5,940 scan flops, 57 clock gates) | sign-off's endpoint table |
+| Port registers, capture mode, `clk_sample` at SS | 163 ps off the mean, 5,842 registers (limit 500 ps) | 163 ps, 5,844 registers | sign-off `clocks` |
+| Worst setup, every mode, SS | +5.0 ps (func) | +5.0 ps (func) | sign-off `slack` |
+| Worst hold, every mode and corner | +10.0 ps at FF | +10.0 ps at FF | sign-off `slack` |
+| Power at SS on the workload (estimate) | 89.76 mW | 89.79 mW | sign-off `power` |
+| Hand-off views | passes; capture SDC holds `test_mode` only | passes; the same | `make revision_views`, `check_revision_views` |
+
+Open items: the flow still bounds the test ports more loosely than
+sign-off (10,667 ps after 356 ps, against 6,000 ps after 4,000 ps), so a
+slower `scan_en` chain would first show at sign-off, where it has 3.8 ns to
+spare at SS. Toward `clk_fabric` the switch is held by the crossing bound
+alone, with no hold check, like every path between the two clocks. The
+open items and the miss of release 1.1 below stand, except the first:
+release 1.1's figures now also come from one uninterrupted run.
+
 ## Release 1.1
 
 Release 1.1 is commit 04081d0, the commit that its release runs judged. It
@@ -311,6 +354,7 @@ the flow through global placement, the floorplan and scan check, and
 | `make cts`, `global_route`, `detail_route`, `eco`, `mend`, `final` | clock tree, routing, fill, ECO on the routed database with the threshold-voltage recovery, slew mend, extraction and GDS |
 | `make signoff` | both revisions: the base through the flow to GDS, `signoff run signoff/dcr.toml` and the own scripts, then the ECO revision, `signoff run signoff/dcr_eco.toml` and the own scripts on its files; fails if either fails (`RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` applies the release bars) |
 | `make clock_report` | skew, insertion delay and clock slew at every corner and mode |
+| `make scan_en_late` | sign-off's timing groups on the base with `scan_en`'s input delay raised past the test period in the capture mode; passes only if the capture mode then fails setup from `scan_en` (into `build/scan_en_late/`) |
 | `make power_budget` | sign-off's per-instance power by unit and cell class (`POWER_REPORT`, `POWER_NETLIST`) |
 | `signoff run signoff/dcr_idle.toml --only power --out build/signoff/idle` | idle power on the workload run's idle stretch |
 | `make scan_flush`, `reset_xcheck`, `vt_share` | own sign-off scripts on the final netlist and database |
