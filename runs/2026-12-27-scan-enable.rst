@@ -69,7 +69,8 @@ The run
 -------
 
 A clean clone at commit 10e74da with an empty ``build/`` ran ``make signoff
-THREADS=8 RECORD=1`` from start to end without a stop or a pull. The base's
+THREADS=8 RECORD=1`` from start to end without a stop or a pull, in 5 h 45
+min on eight cores, and ended with ``both revisions signed off``. The base's
 stages gave the same figures as release 1.1's run: setup +5.0 ps at SS after
 the threshold-voltage recovery, 3 pins over the slew limit that the mend
 stage took back, 89.758 mW.
