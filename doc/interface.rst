@@ -157,11 +157,12 @@ Fabric-domain registers (``STATUS``, ``INFO``) answer with zero wait states.
 Every other register, the LO table and the coefficients live in the sample
 domain. Such an access passes the request channel, and ``hreadyout`` stays low
 until the sample side acknowledges it. With both clocks at speed it is low
-for 4 to 7 ``clk_fabric`` cycles (wait states) for a register access or a
-table write, and for 6 to 8 for a table or coefficient read or a coefficient
-write; the upper ends occur when a transfer follows another at once, because
-the new request waits for the previous acknowledge to fall. ``hrdata`` is
-valid only in the last cycle of an OKAY read and is zero otherwise.
+for 4 to 7 ``clk_fabric`` cycles (wait states) for a register access, a
+table write or an access refused while ``CTRL.RUN`` is set, and for 6 to 8 for
+a table or coefficient read or a coefficient write; the upper ends occur when
+a transfer follows another at once, because the new request waits for the
+previous acknowledge to fall. ``hrdata`` is valid only in the last cycle of
+an OKAY read and is zero otherwise.
 
 Register map
 ~~~~~~~~~~~~
