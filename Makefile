@@ -14,7 +14,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 # the README's test command
-.PHONY: ci ci_model ci_function ci_eco ci_flow formal formal_induction lo_low_bit eco_trial eco_rtl eco_formal eco_region eco_tb
+.PHONY: ci ci_model ci_function ci_eco ci_flow formal formal_induction lo_low_bit status_bench eco_trial eco_rtl eco_formal eco_region eco_tb
 .PHONY: all synth scan floorplan pdn global_place detail_place place check_floorplan core_size times clean FORCE
 .PHONY: cts global_route detail_route route eco mend final gds clock_report
 
@@ -165,7 +165,7 @@ ci_model:
 	$(MAKE) eco_formal
 
 ci_function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci_function
 
 # the ECO revision's design and bench on the patched copies
 ci_eco: eco_rtl eco_tb
@@ -225,6 +225,28 @@ lo_low_bit:
 # the same equivalence by k-induction with z3, about 30 minutes, outside CI
 formal_induction: formal
 	cd formal && sby -f --prefix ../build/formal/chirp_equiv chirp_equiv.sby induction
+
+# the saturation flag's clearing bench on the RTL, as sign-off runs its extra benches; sign-off leaves extra benches out
+# of a release, so its fault entry runs the bench here
+STATUS_BENCH_DIR := build/status_bench
+STATUS_BENCH_RUNS := sample_reset restart
+status_bench:
+	rm -rf $(STATUS_BENCH_DIR)
+	mkdir -p $(STATUS_BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module dcr_status_tb \
+	  -Mdir $(STATUS_BENCH_DIR)/obj -j $(THREADS) $(RTL_FILES) tb/models/fakeram7_128x64.sv tb/models/fakeram7_256x32.sv \
+	  tests/dcr_status_tb.sv > $(STATUS_BENCH_DIR)/build.log 2>&1 \
+	  || { tail -20 $(STATUS_BENCH_DIR)/build.log; echo "status_bench: the bench did not build"; exit 1; }
+	@status=0; for run in $(STATUS_BENCH_RUNS); do \
+	  $(STATUS_BENCH_DIR)/obj/Vdcr_status_tb +test=$$run +period_ns=0.8889 > $(STATUS_BENCH_DIR)/$$run.log 2>&1; \
+	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(STATUS_BENCH_DIR)/$$run.log | tail -n 1)" = "BENCH PASS" ] \
+	    && ! grep -q -E 'BENCH FAIL|^ERROR|%Error' $(STATUS_BENCH_DIR)/$$run.log; then \
+	    echo "status_bench: $$run passes"; \
+	  else \
+	    grep -E 'BENCH FAIL|^ERROR|%Error' $(STATUS_BENCH_DIR)/$$run.log | head -20; \
+	    echo "status_bench: $$run fails"; status=1; \
+	  fi; \
+	done; exit $$status
 
 # the triangle ECO's RTL: the frozen RTL copied and patched, never in place
 # a hunk that needs fuzz or an offset fails, since the patch must match the frozen RTL exactly

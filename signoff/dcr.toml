@@ -11,3 +11,10 @@ gds = "build/dcr/final.gds"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# a saturation flag that survives a reset or a stop shows in STATUS only through the status bench
+[[fault]]
+name = "sat_set_held"
+patch = "tests/faults/sat_set_held.patch"
+command = "make status_bench"
+says = "004 reads 00000002, expected 00000000"

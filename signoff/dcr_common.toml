@@ -38,6 +38,13 @@ modes = ["shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# saturation flag cleared by a reset or a stop in the cycle of a saturating output
+[[extra_bench]]
+top = "dcr_status_tb"
+files = ["tests/dcr_status_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=sample_reset", "+test=restart"]
+
 # macros
 [[macro]]
 name = "fakeram7_128x64"
