@@ -34,10 +34,29 @@ Both revisions were signed off again by one uninterrupted `make signoff
 THREADS=8 RECORD=1` in a clean clone at commit 10e74da with an empty
 `build/`, with no stop and no pull. It rebuilt release 1.1's layouts, and
 every figure of the release 1.1 table below that the run measures came out
-equal (idle power was not measured again). Later commits
-change only documents, run records, the `scan_en_late` script and a comment
-in the flow constraints. That comment is a stage input, so a build at a
-later commit reruns the stages, with the same constraints.
+equal (idle power was not measured again). Later commits change only
+documents, run records, the `scan_en_late` script, a comment in the flow
+constraints, and the saturation flag bench below with its sign-off entries
+and make target. That comment is a stage input, so a build at a later commit
+reruns the stages, with the same constraints.
+
+A second bench, `tests/dcr_status_tb.sv`, checks that `STATUS.SAT` is
+cleared by a sample reset and when `CTRL.RUN` rises even when the output
+stage is held clear in the very cycle of a saturating output, a case that
+the locked bench never meets. It sweeps the reset over 34 and the stop over
+48 sample-clock offsets after a saturating output, and both revisions'
+sign-off configurations run it in `coverage` and `mutants`. Sign-off's
+`faults` check plants an output stage that keeps its saturation flag while
+held clear (`tests/faults/sat_set_held.patch`) and requires `make
+status_bench` to fail on it, since sign-off leaves extra benches out of a
+release. With that fault planted at commit ecd24c8, sign-off's `bench`,
+`coverage` and `mutants` checks all passed. Now the bench fails it in 2 of
+the 34 reset trials and in 6 of the 48 stop trials. The function checks
+with the new bench were run at commit a168f8b with `--only` (record
+*Saturation flag after reset and stop* in `runs/`). The whole `make
+signoff` was not run again, so the table's sign-off row comes from the run
+at 10e74da, which had neither the bench nor the `faults` entry. The bench
+changes no layout.
 
 | Figure | Base | ECO revision | Check |
 | --- | --- | --- | --- |
@@ -339,7 +358,7 @@ tests, the check that the committed vectors equal the model's, the
 bank-access, table-access and recursion proofs, the LO low-bit proof, the
 triangle ECO's equivalence proof, the ECO configuration's lock, design and
 bench checks on the patched copies,
-`signoff run signoff/dcr.toml --only lock,design,bench,coverage,mutants`,
+`signoff run signoff/dcr.toml --only lock,design,bench,coverage,mutants,faults`,
 the flow through global placement, the floorplan and scan check, and
 `signoff run --early` on the placed database.
 
@@ -349,6 +368,7 @@ the flow through global placement, the floorplan and scan check, and
 | `make core_size` | outline at 52% from the synthesized area |
 | `make check_floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers |
 | `make formal` | bank-access and table-access proofs at T = 3, 4 and 5 (one access per bank and cycle, every SRAM gate open exactly in its macro's selected cycles, the resting slot's banks never selected, no table or coefficient access lost), each with negative controls that must fail, the recursion's equivalence by PDR, and `make lo_low_bit` |
+| `make status_bench` | the saturation flag bench's two runs on the RTL with Verilator, as sign-off's `faults` check runs them on the planted fault |
 | `make lo_low_bit` | proof that inverting bit 7 of the LO correction's low product changes no register or output of `dcr_lo` (sign-off's mutant 0), with bit 8 as the control that must fail |
 | `make formal_induction` | the recursion's equivalence by k-induction (about 30 minutes) |
 | `make cts`, `global_route`, `detail_route`, `eco`, `mend`, `final` | clock tree, routing, fill, ECO on the routed database with the threshold-voltage recovery, slew mend, extraction and GDS |
@@ -382,6 +402,7 @@ A stage reruns only when the content of its inputs changes. `THREADS`
 | `tb/` | self-checking testbench and the SRAM models |
 | `model/` | bit-exact Python model, its tests and the vector generator |
 | `tests/cases/` | generated vectors |
+| `tests/` | the saturation flag bench, and the fault that sign-off plants for it in `tests/faults/` |
 | `constraints/` | SDC by mode, with common pieces by clock and interface |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `formal/` | bank-access, table-access, recursion and triangle equivalence proofs |
