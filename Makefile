@@ -14,7 +14,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 # the README's test command
-.PHONY: ci ci_model ci_function ci_eco ci_flow formal formal_induction lo_low_bit status_bench eco_trial eco_rtl eco_formal eco_region eco_tb
+.PHONY: ci ci_model ci_function ci_faults ci_eco ci_flow formal formal_induction lo_low_bit status_bench eco_trial eco_rtl eco_formal eco_region eco_tb
 .PHONY: all synth scan floorplan pdn global_place detail_place place check_floorplan core_size times clean FORCE
 .PHONY: cts global_route detail_route route eco mend final gds clock_report
 
@@ -156,6 +156,7 @@ times:
 ci:
 	$(MAKE) ci_model
 	$(MAKE) ci_eco
+	$(MAKE) ci_faults
 	$(MAKE) -j2 ci_function ci_flow
 
 ci_model:
@@ -165,7 +166,11 @@ ci_model:
 	$(MAKE) eco_formal
 
 ci_function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci_function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+# faults copy the project and its build, so they run before the flow starts writing there
+ci_faults:
+	signoff run signoff/$(DESIGN).toml --only faults --out build/signoff/ci_faults
 
 # the ECO revision's design and bench on the patched copies
 ci_eco: eco_rtl eco_tb

@@ -357,8 +357,8 @@ The test command is `make ci` (what `.ci/run` runs). It runs the model's
 tests, the check that the committed vectors equal the model's, the
 bank-access, table-access and recursion proofs, the LO low-bit proof, the
 triangle ECO's equivalence proof, the ECO configuration's lock, design and
-bench checks on the patched copies,
-`signoff run signoff/dcr.toml --only lock,design,bench,coverage,mutants,faults`,
+bench checks on the patched copies, sign-off's `faults` check,
+`signoff run signoff/dcr.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement, the floorplan and scan check, and
 `signoff run --early` on the placed database.
 
